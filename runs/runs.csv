@@ -8,3 +8,7 @@ lane_03,e1f7303,dcc_lane,place,4.9,0.0,,,,6443,42646,utilization 46.9%; chains k
 lane_03,e1f7303,dcc_lane,cts,-22.2,-204.5,-0.2,,,7488,49449,4758 hold buffers; 12 clock gates split; utilization 54.6%; SLVT 4.4%
 lane_03,e1f7303,dcc_lane,grt,,,,31969,,,,stopped after 82 extra iterations; 10491 cells over capacity across the source pair
 top_01,704f18b,dcc_top,place,-458.5,-19008.6,,,,8376,42325,after legalization (pass 6); own registers -123.5 ps; lane pins held to the budget abstract; 133 non-repeater cells in the east column's channels; SLVT 1.9%
+lane_04,1cb6cef,dcc_lane,place,-2.9,-3.6,,,,6528,43485,die 261.6 x 69.7 um with a 20.6 um band; utilization 47.6%; SLVT 0.0%
+lane_04,1cb6cef,dcc_lane,cts,-4.8,-15.2,4.5,,,7493,48961,3416 hold buffers; clock arrival 431 to 531 ps at SS; utilization 54.6%; SLVT 4.5%
+lane_04,1cb6cef,dcc_lane,grt,,,,1779,,,,stopped in the second round; 1617 cells over capacity, 1299 of the overflow over the eastern SRAM
+lane_05,1cb6cef,dcc_lane,grt,,,,168,,,,global route only on the run 4 tree; no M6 reserve; 165 cells over capacity after 25 iterations; stopped in the second round

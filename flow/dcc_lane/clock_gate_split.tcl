@@ -1,10 +1,10 @@
 # Clock gate split
-# A gate that drives hundreds of flops spread over the lane gets a deep subtree,
-# and the tree builder then delays every other branch to match it. Each large
-# gate is cloned so that every copy drives one strip of its flops.
 set block [ord::get_db_block]
 set limit 128
 
+# Clone each large gate, one copy per strip of its flops
+# A gate that drives hundreds of flops spread over the lane gets a deep subtree,
+# and the tree builder then delays every other branch to match it.
 foreach gate [$block getInsts] {
   if { ![string match ICG* [[$gate getMaster] getName]] } {
     continue

@@ -1,9 +1,4 @@
 # Lane flow targets
-#
-# Each stage reruns only when the content of its inputs changes. A stage's
-# checksum covers its own scripts, the shared settings and its own section of
-# config.mk, and the result of the stage before, so an edit that leaves a
-# product unchanged stops there.
 
 LANE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 LANE_ROOT := $(abspath $(LANE_DIR)/../..)
@@ -34,9 +29,10 @@ LANE_FLOORPLAN_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_SDC_FILE) \
 LANE_PLACE_INPUTS := $(LANE_STAMPS)/floorplan.sum \
   $(addprefix $(LANE_DIR)/,scan_stitch.tcl place_repair.tcl release_blockages.tcl \
   place_report.tcl stage_report.tcl)
-LANE_GRT_INPUTS := $(LANE_STAMPS)/place.sum \
-  $(addprefix $(LANE_DIR)/,cts_setup.tcl clock_gate_split.tcl cts_repair.tcl \
-  global_route.tcl global_route_report.tcl stage_report.tcl)
+LANE_CTS_INPUTS := $(LANE_STAMPS)/place.sum \
+  $(addprefix $(LANE_DIR)/,cts_setup.tcl clock_gate_split.tcl cts_repair.tcl)
+LANE_GRT_INPUTS := $(LANE_STAMPS)/cts.sum \
+  $(addprefix $(LANE_DIR)/,global_route.tcl global_route_report.tcl stage_report.tcl)
 
 .PHONY: synth floorplan place grt lane-clean lane-force
 synth: $(LANE_STAMPS)/synth.done
@@ -51,6 +47,10 @@ lane_config_section = awk '/^\# / && blank { section = substr($$$$0, 3) } { blan
   section !~ /^($(LANE_STAGE_SECTIONS))$$$$/ || section ~ /^($(1))$$$$/' $(LANE_CONFIG)
 
 # Rewrite a checksum only when it changes
+# A stage reruns only when the content of its inputs changes. Its checksum
+# covers its own scripts, the shared settings and its own section of config.mk,
+# and the result of the stage before, so an edit that leaves a product
+# unchanged stops there.
 define lane_stage_sum
 $(LANE_STAMPS)/$(1).sum: $(3) lane-force
 	@mkdir -p $(LANE_STAMPS)
@@ -62,7 +62,8 @@ endef
 $(eval $(call lane_stage_sum,synth,$(LANE_SYNTH_INPUTS),,Synthesis))
 $(eval $(call lane_stage_sum,floorplan,$(LANE_FLOORPLAN_INPUTS),$(LANE_STAMPS)/synth.done,Floorplan))
 $(eval $(call lane_stage_sum,place,$(LANE_PLACE_INPUTS),$(LANE_STAMPS)/floorplan.done,Placement))
-$(eval $(call lane_stage_sum,grt,$(LANE_GRT_INPUTS),$(LANE_STAMPS)/place.done,Clock tree|Global route))
+$(eval $(call lane_stage_sum,cts,$(LANE_CTS_INPUTS),$(LANE_STAMPS)/place.done,Clock tree))
+$(eval $(call lane_stage_sum,grt,$(LANE_GRT_INPUTS),$(LANE_STAMPS)/cts.done,Global route))
 
 # Synthesis
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.sum
@@ -84,9 +85,14 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.sum
 	$(ORFS_LANE) do-place
 	@touch $@
 
-# Clock tree and global route
+# Clock tree, before global route
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sum
+	$(ORFS_LANE) do-cts
+	@touch $@
+
+# Global route
 $(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.sum
-	$(ORFS_LANE) do-cts do-5_1_grt
+	$(ORFS_LANE) do-5_1_grt
 	@touch $@
 
 lane-clean:

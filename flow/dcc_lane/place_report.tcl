@@ -1,6 +1,9 @@
 # Placement figures and picture
+
+# Report the figures
 source $::env(LANE_FLOW_DIR)/stage_report.tcl
 
+# Save the placed lane
 set ::lane_picture_script {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false

@@ -2,6 +2,7 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Find the test control nets
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
   if { $bterm == "NULL" } {

@@ -1,4 +1,7 @@
 # Stage figures
+
+# Count cells, area and SLVT
+# Taps count toward the area and not toward the cells.
 set block [ord::get_db_block]
 set cells 0
 set slvt 0
@@ -20,6 +23,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
+
+# Print the figures
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] }]
 set dbu_area [expr { double([$block getDbUnitsPerMicron]) ** 2 }]

@@ -23,23 +23,25 @@ cases:
 
 # Testbench on the RTL at both levels
 bench:
-	signoff run signoff/dcc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
-	signoff run signoff/dcc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lane-bench
+	signoff run signoff/dcc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/top-bench
+	signoff run signoff/dcc_lane.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lane-bench
 
 # Mutants over all modules
 mutants:
 	signoff run signoff/dcc_top.toml --only mutants --out $(SIGNOFF_OUT)/top-mutants
 
-# Lane views from its placement, for the top's synthesis
+# Lane views, for the top
 # Each corner is written in a session of its own, so that no view takes
-# another corner's delays. They read the placement's own SDC, whose clock
-# port still has its driving cell, so they serve synthesis and the early
-# check of the top, not its hold timing.
+# another corner's delays, from the constraints without the clock port's
+# driving cell. LANE_VIEW_SOURCE names the stage: 3_place serves synthesis and
+# the early check of the top, later stages its placement and timing.
+LANE_VIEW_SOURCE ?= 3_place
+LANE_VIEWS = $(ORFS_LANE) run RUN_SCRIPT=$(LANE_DIR)/views.tcl LANE_VIEW_SOURCE=$(LANE_VIEW_SOURCE)
 lane-views: place
-	$(ORFS_LANE) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(ORFS_LANE) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(ORFS_LANE) ABSTRACT_SOURCE=3_place CORNERS=typical \
-	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+	$(LANE_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(LANE_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(LANE_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # Constraints and taps before routing
 early: lane-views

@@ -4,7 +4,8 @@ Limber-DCC design review
 The plan was reviewed before design work by reading it against the
 specification, in three passes: ordinary operation; limits, errors and mode
 changes; and the budgets. A second reading of the plan added four cases (S1 to
-S4). Each row gives the failing case, its severity, the fix now in the
+S4). The first placements changed the plan in three places (P1 to P3), which
+were worked through in the same way. Each row gives the failing case, its severity, the fix now in the
 specification (``doc/spec.rst``) and the test or run that covers it. Bench runs
 are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
 ``runs/``.
@@ -115,7 +116,9 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
    * - m2
      - Cells, scan and hold buffers come to 50 to 57% of a 230 x 58 um lane.
      - minor
-     - Lanes about 230 x 62 um; the top about 640 x 320 um.
+     - Lanes about 230 x 62 um; the top about 640 x 320 um. The first
+       synthesis was twice the estimate, so the outlines now follow from the
+       netlist (P2).
      - ``scripts/check_floorplan.py`` on the placed lane
    * - m3
      - If the top clocks lane pins like its own registers, the broadcast
@@ -177,3 +180,31 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        write port goes idle on the third edge.
      - bench run ``test=corereset`` (the exact cycle of ``wr_valid``
        falling); ``scripts/reset_xcheck.sh`` (four-state reset simulation)
+   * - P1
+     - The unpack window synthesizes to 1,706 um2 with 1,536 window flops,
+       and the plan's 10 um gap between the source SRAMs offers 686 um2. The
+       placer spreads the window east of the pair, and about 740 wires then
+       cross the eastern SRAM on 731 M6 tracks (run ``lane_05``, overflow
+       168).
+     - serious
+     - The gap is sized for the window at 60% density (46.6 um); the band
+       below the gap is open to it. The lane's outline is unchanged.
+     - the lane's global route, run ``lane_08``
+   * - P2
+     - The lane's first placements need 261.6 x 69.7 um at 48%
+       utilization, so eight lanes do not fit 640 x 320 um with 12 um
+       channels.
+     - serious
+     - The top's outline follows from the lane's abstract: 703.7 x 351.0 um
+       with the planned strips and channels.
+     - ``flow/dcc_top/floorplan.py``; the top's placement, run ``top_02``
+   * - P3
+     - The synchronized core reset fans out from one register to the eight
+       lanes and to registers in every strip in one cycle; the top's
+       placement missed the lanes' reset pins by 458.5 ps (run ``top_01``).
+     - serious
+     - The synchronizer's last stage has a copy for each lane and for each
+       group of the top's registers. The reset timing at the ports is
+       unchanged.
+     - bench run ``test=corereset``; ``scripts/reset_xcheck.sh``; the top's
+       placement, run ``top_02``

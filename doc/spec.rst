@@ -511,9 +511,14 @@ Floorplan
 Top
 ~~~
 
-The top is about 640 x 320 um, long side west to east. The lanes stand in two
+The top is 703.7 x 351.0 um, long side west to east. The lanes stand in two
 columns of four, all R0, with plain channels of 12 um between the lanes of a
 column. No instance at any level is mirrored east-west, so macros are R0 or MX.
+The outline follows from the lane's abstract (``flow/dcc_top/floorplan.py``):
+a 48 um west strip, two lane columns with a 48 um central strip between them,
+an 80 um east strip, a 26 um south strip and a 6 um band above the columns,
+inside a 2.16 um core margin. With the plan's 230 x 62 um lane it was
+640 x 320 um; the lane's first placements set 261.6 x 69.7 um.
 
 - A west strip holds the read-port registers and the vertical broadcast spine;
   the west column's inputs face it.
@@ -523,6 +528,11 @@ column. No instance at any level is mirrored east-west, so macros are R0 or MX.
 - A south strip holds ``dcc_regs``, ``dcc_cdc``, the reset synchronizers and
   the clock entry.
 
+The core reset synchronizer's last stage has one copy for each lane and one
+each for the read side, the crossing and the write side, so that every copy
+can stand beside the registers it resets. A single register would have to
+reach every lane and both east and west strips in one cycle.
+
 The broadcast to the east column crosses the west column through its channels,
 and the west column's returns cross the east column through its channels,
 mostly on M4 and M6. The top's clock tree reaches each lane's clock pin early
@@ -531,16 +541,21 @@ by the lane's insertion delay, taken from the lane's timing view.
 Lane
 ~~~~
 
-Each lane is about 230 x 62 um, with data flowing west to east, ``in_`` pins
+Each lane is 261.6 x 69.7 um, with data flowing west to east, ``in_`` pins
 on the west edge, ``out_`` pins on the east edge and ``cfg_``, scan, clock and
 reset pins on the south edge. Every macro pin is on the macro's west edge, on
 M4.
 
 - The two source SRAMs (33.25 x 46.8 um each) stand R0 in a row at the west
   end. The western one faces the ``in_`` pins across a gap for its hold
-  buffers; a gap of 10 um behind it holds the eastern one's pins and the unpack
-  window. M6 over the pair carries the western SRAM's read data east and has
-  no straps there; the SRAMs take their supply by M5 from straps beyond them.
+  buffers. The gap behind it holds the eastern one's pins and the unpack
+  window, which reads both SRAMs and the input beat; it is sized for the
+  window's cells at 60% density over the core height (46.6 um for
+  1,775 um2). M6 over the pair carries the western SRAM's read data and the
+  beat east and has no straps there; the SRAMs take their supply by M5 from
+  straps beyond them. The band below each SRAM is held to 40% logic for the
+  wires that cross the pair, and the band below the gap is open to the
+  window.
 - The tile buffer regfiles (8.36 x 28 um) stand along the north and south
   edges next to the decode and encode logic, and the output regfiles
   (8.36 x 33.6 um) at the east end next to the ``out_`` pins.

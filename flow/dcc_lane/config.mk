@@ -74,6 +74,7 @@ export HOLD_SLACK_MARGIN = 5
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route_report.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -16,8 +16,17 @@ CORE_MARGIN_X = 10 * SITE_WIDTH
 CORE_MARGIN_Y = 2 * ROW_HEIGHT
 
 UTILIZATION = 0.48
-SOURCE_GAP = 10.0
 ROW_HALO = 1.08
+
+# The gap between the source SRAMs holds the eastern SRAM's pins and the
+# unpack window, which reads both SRAMs and the input beat. Run 5 showed that
+# a window spread east of the pair sends about 740 wires across the eastern
+# SRAM, where M6 has 731 tracks. The gap is sized for the window at the
+# placement density, over the full core height, since the band below the gap
+# is open to it too.
+WINDOW_UNITS = ("dcc_unpack",)
+WINDOW_DENSITY = 0.60
+MIN_SOURCE_GAP = 10.0
 
 # Routing across the western SRAM
 # Over the SRAM only M6 runs west to east, and global route keeps 10% of it.
@@ -42,7 +51,7 @@ TAP_DISTANCE = 25.0
 # Placement repair added 4% to the synthesized logic on the first placement.
 REPAIR_GROWTH = 0.04
 
-UPSTREAM_UNITS = ("dcc_src_buffer", "dcc_unpack", "dcc_decode")
+UPSTREAM_UNITS = ("dcc_decode",)
 DOWNSTREAM_UNITS = ("dcc_encode", "dcc_compact", "dcc_out_buffer")
 
 
@@ -193,17 +202,25 @@ def main():
     print(f"floorplan: {in_bits} input bits need a west gap of {west_gap:.2f} um, "
           f"{out_bits} output bits an east gap of {east_gap:.2f} um")
 
+    # Size the source gap for the unpack window
+    window_area = unit_area(module_area, WINDOW_UNITS) * (1 + REPAIR_GROWTH)
+    window_hold = sram_inputs * HOLD_BUFFERS_PER_INPUT * buffer_area
+    source_gap = snap_up(max((window_area + window_hold) / WINDOW_DENSITY / core_height,
+                             MIN_SOURCE_GAP) + ROW_HALO, SITE_WIDTH)
+    print(f"floorplan: the unpack window of {window_area:.0f} um2 needs a source gap of "
+          f"{source_gap:.2f} um")
+
     # Place the source pair flush north, west to east
     sram_y = snap_down(y1 - sram_height, M4_PITCH)
     source_west = (snap_down(x0 + west_gap, SITE_WIDTH), sram_y)
-    source_east = (snap_down(source_west[0] + sram_width + SOURCE_GAP, SITE_WIDTH), sram_y)
+    source_east = (snap_down(source_west[0] + sram_width + source_gap, SITE_WIDTH), sram_y)
     source_end = source_east[0] + sram_width
 
     # Place the output regfiles at the east end, staggered
     output_width, output_height, _ = macros["fakeregfile_128x64"]
     output_north = (snap_down(x1 - east_gap - output_width, SITE_WIDTH),
                     snap_down(y1 - output_height, M4_PITCH))
-    output_south = (snap_down(output_north[0] - SOURCE_GAP - output_width, SITE_WIDTH),
+    output_south = (snap_down(output_north[0] - MIN_SOURCE_GAP - output_width, SITE_WIDTH),
                     snap_up(y0, M4_PITCH))
 
     # Place the tile regfiles where the decode logic ends
@@ -220,8 +237,10 @@ def main():
     tile_south = (tile_x, snap_up(y0, M4_PITCH))
     print(f"floorplan: decode side holds {share:.0%} of the unit logic, tile regfiles at x {tile_x:.2f}")
 
-    # Keep the band beside the source pair thin in logic
-    band_box = (source_west[0], y0, source_end, sram_y - ROW_HALO, BAND_DENSITY)
+    # Keep the band beside each source SRAM thin in logic
+    # The band below the gap is left open to the unpack window.
+    band_boxes = [(x, y0, x + sram_width, sram_y - ROW_HALO, BAND_DENSITY)
+                  for x in (source_west[0], source_east[0])]
     strap_keepout = (source_west[0], sram_y, source_end, y1)
 
     # Write the Tcl include
@@ -235,7 +254,10 @@ def main():
                              ("output_north", output_north), ("output_south", output_south)):
             out.write(f"  {slot} {{{x:.3f} {y:.3f} R0}}\n")
         out.write("}\n")
-        out.write("set lane_partial_blockages {\n  {%.3f %.3f %.3f %.3f %d}\n}\n" % band_box)
+        out.write("set lane_partial_blockages {\n")
+        for box in band_boxes:
+            out.write("  {%.3f %.3f %.3f %.3f %d}\n" % box)
+        out.write("}\n")
         out.write("set lane_m6_keepout {%.3f %.3f %.3f %.3f}\n" % strap_keepout)
     print(f"floorplan: wrote {args.output}")
 

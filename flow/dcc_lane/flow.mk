@@ -33,16 +33,21 @@ LANE_CTS_INPUTS := $(LANE_STAMPS)/place.sum \
   $(addprefix $(LANE_DIR)/,cts_setup.tcl clock_gate_split.tcl cts_repair.tcl)
 LANE_GRT_INPUTS := $(LANE_STAMPS)/cts.sum \
   $(addprefix $(LANE_DIR)/,global_route.tcl global_route_report.tcl stage_report.tcl)
+LANE_ROUTE_INPUTS := $(LANE_STAMPS)/grt.sum
+LANE_FINAL_INPUTS := $(LANE_STAMPS)/route.sum
 
-.PHONY: synth floorplan place grt lane-clean lane-force
+.PHONY: synth floorplan place cts grt route final lane-clean lane-force
 synth: $(LANE_STAMPS)/synth.done
 floorplan: $(LANE_STAMPS)/floorplan.done
 place: $(LANE_STAMPS)/place.done
+cts: $(LANE_STAMPS)/cts.done
 grt: $(LANE_STAMPS)/grt.done
+route: $(LANE_STAMPS)/route.done
+final: $(LANE_STAMPS)/final.done
 
 # Print the shared sections of config.mk and those of one stage
 # A section starts with a label after a blank line.
-LANE_STAGE_SECTIONS := Synthesis|Floorplan|Placement|Clock tree|Global route
+LANE_STAGE_SECTIONS := Synthesis|Floorplan|Placement|Clock tree|Global route|Detailed route|Finish
 lane_config_section = awk '/^\# / && blank { section = substr($$$$0, 3) } { blank = ($$$$0 == "") } \
   section !~ /^($(LANE_STAGE_SECTIONS))$$$$/ || section ~ /^($(1))$$$$/' $(LANE_CONFIG)
 
@@ -64,6 +69,8 @@ $(eval $(call lane_stage_sum,floorplan,$(LANE_FLOORPLAN_INPUTS),$(LANE_STAMPS)/s
 $(eval $(call lane_stage_sum,place,$(LANE_PLACE_INPUTS),$(LANE_STAMPS)/floorplan.done,Placement))
 $(eval $(call lane_stage_sum,cts,$(LANE_CTS_INPUTS),$(LANE_STAMPS)/place.done,Clock tree))
 $(eval $(call lane_stage_sum,grt,$(LANE_GRT_INPUTS),$(LANE_STAMPS)/cts.done,Global route))
+$(eval $(call lane_stage_sum,route,$(LANE_ROUTE_INPUTS),$(LANE_STAMPS)/grt.done,Detailed route))
+$(eval $(call lane_stage_sum,final,$(LANE_FINAL_INPUTS),$(LANE_STAMPS)/route.done,Finish))
 
 # Synthesis
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.sum
@@ -93,6 +100,16 @@ $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sum
 # Global route
 $(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.sum
 	$(ORFS_LANE) do-5_1_grt
+	@touch $@
+
+# Detailed route, antenna repair and filler cells
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.sum
+	$(ORFS_LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Metal fill, final report and GDS
+$(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.sum
+	$(ORFS_LANE) do-finish do-gds
 	@touch $@
 
 lane-clean:

@@ -1,4 +1,5 @@
 # Global route settings
+set block [ord::get_db_block]
 
 # Set the routing layers
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -10,3 +11,23 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # of that traffic in the band beside the pair.
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M4 0.20
+
+# Keep 18% of M3 and M5 in reserve, not 25%
+# The western SRAM's pin edge meets the lane's 546 input pins in the west gap,
+# where the vertical layers ran one or two tracks short in run 5.
+set_global_routing_layer_adjustment M3 0.18
+set_global_routing_layer_adjustment M5 0.18
+
+# Take the double-spacing rule off the clock nets
+# Over an SRAM a routing cell holds eight M6 tracks and no other horizontal
+# layer, so a clock net at double spacing overflows the whole row it crosses.
+# The router dropped the rule one net a round in run 5; the clock nets here
+# run at most a few tens of microns, where the wider spacing buys little.
+set released 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "Clock nets without the non-default rule: $released"

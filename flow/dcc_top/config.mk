@@ -44,8 +44,9 @@ export ADDER_MAP_FILE =
 export TOP_CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-export DIE_AREA = 0 0 640 320
-export CORE_AREA = 2.16 2.16 637.84 317.84
+# The outline follows from the lane's abstract (flow/dcc_top/floorplan.py).
+export TOP_OUTLINE = $(WORK_HOME)/floorplan/dcc_top_outline.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/dcc_top_lanes.tcl
 export POST_MACRO_PLACE_TCL = $(WORK_HOME)/floorplan/dcc_top_keepouts.tcl
 export IO_CONSTRAINTS = $(WORK_HOME)/floorplan/dcc_top_pins.tcl

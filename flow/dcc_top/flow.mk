@@ -28,7 +28,7 @@ top-synth:
 # Lane placement, pin edges, taps and grid
 top-floorplan:
 	$(PYTHON_EXE) $(TOP_DIR)/floorplan.py --lef $(TOP_LANE_VIEWS)/dcc_lane.lef \
-	  --config $(TOP_CONFIG) \
+	  --outline $(TOP_WORK)/floorplan/dcc_top_outline.tcl \
 	  --lanes $(TOP_WORK)/floorplan/dcc_top_lanes.tcl \
 	  --keepouts $(TOP_WORK)/floorplan/dcc_top_keepouts.tcl \
 	  --pins $(TOP_WORK)/floorplan/dcc_top_pins.tcl

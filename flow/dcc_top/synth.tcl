@@ -10,6 +10,11 @@ yosys proc
 flatten
 setattr -set keep 1 w:u_ingress.west_* w:u_ingress.east_* %u %ci1 t:\$dff %i
 
+# Keep the copies of the core reset's last stage
+# They load the same value, and each drives one lane or one group of the top's
+# registers from beside it.
+setattr -set keep 1 w:u_core_reset.copies*.fourth_stage %ci1 t:\$dff %i
+
 # Map the generic logic
 # The lane comes in as a Liberty cell, so it stays a black box.
 set synth_args [env_var_or_empty SYNTH_ARGS]

@@ -37,7 +37,14 @@ module dcc_top #(
 
   localparam int WEST_LANES = (N_LANES + 1) / 2;
 
-  logic                      core_reset_n;
+  // Copies of the core reset: one for each lane, then the read side, the
+  // crossing and the write side, each driven from a register beside it
+  localparam int INGRESS_RESET = N_LANES;
+  localparam int CDC_RESET = N_LANES + 1;
+  localparam int WRITE_RESET = N_LANES + 2;
+  localparam int CORE_RESETS = N_LANES + 3;
+
+  logic [CORE_RESETS-1:0]    core_reset_n;
   logic                      ctl_reset_n;
 
   logic                      register_enable;
@@ -84,7 +91,9 @@ module dcc_top #(
 
   // Resets
 
-  dcc_reset_sync u_core_reset (
+  dcc_reset_sync #(
+    .COPIES(CORE_RESETS)
+  ) u_core_reset (
     .clock(core_clk),
     .reset_in_n(core_rst_n),
     .test_mode(test_mode),
@@ -121,7 +130,7 @@ module dcc_top #(
     .ctl_clock(ctl_clk),
     .ctl_reset_n(ctl_reset_n),
     .core_clock(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(core_reset_n[CDC_RESET]),
     .register_enable(register_enable),
     .register_source(register_source),
     .register_target(register_target),
@@ -142,7 +151,7 @@ module dcc_top #(
     .N_LANES(N_LANES)
   ) u_ingress (
     .clock(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(core_reset_n[INGRESS_RESET]),
     .rd_valid(rd_valid),
     .rd_first(rd_first),
     .rd_data(rd_data),
@@ -174,7 +183,7 @@ module dcc_top #(
 
     dcc_lane u_lane (
       .core_clk(core_clk),
-      .core_rst_n(core_reset_n),
+      .core_rst_n(core_reset_n[lane]),
       .in_take(lane_take[lane]),
       .in_first(WEST ? west_first : east_first),
       .in_data(WEST ? west_data : east_data),
@@ -199,7 +208,7 @@ module dcc_top #(
     .N_LANES(N_LANES)
   ) u_collect (
     .clock(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(core_reset_n[WRITE_RESET]),
     .lane_out_valid(lane_out_valid),
     .lane_out_data(lane_out_data),
     .lane_out_size_valid(lane_out_size_valid),
@@ -216,7 +225,7 @@ module dcc_top #(
 
   dcc_packer u_packer (
     .clock(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(core_reset_n[WRITE_RESET]),
     .tile_start(tile_start),
     .slot_size(slot_size),
     .slot_block_size(slot_block_size),

@@ -529,7 +529,7 @@ inside a 2.16 um core margin. With the plan's 230 x 62 um lane it was
   the clock entry.
 
 The core reset synchronizer's last stage has one copy for each lane and one
-each for the read side, the crossing and the write side, so that every copy
+each for the read side, the crossing, collect and the packer, so that every copy
 can stand beside the registers it resets. A single register would have to
 reach every lane and both east and west strips in one cycle.
 

@@ -12,3 +12,8 @@ lane_04,1cb6cef,dcc_lane,place,-2.9,-3.6,,,,6528,43485,die 261.6 x 69.7 um with 
 lane_04,1cb6cef,dcc_lane,cts,-4.8,-15.2,4.5,,,7493,48961,3416 hold buffers; clock arrival 431 to 531 ps at SS; utilization 54.6%; SLVT 4.5%
 lane_04,1cb6cef,dcc_lane,grt,,,,1779,,,,stopped in the second round; 1617 cells over capacity, 1299 of the overflow over the eastern SRAM
 lane_05,1cb6cef,dcc_lane,grt,,,,168,,,,global route only on the run 4 tree; no M6 reserve; 165 cells over capacity after 25 iterations; stopped in the second round
+lane_07,f9ee2d5,dcc_lane,grt,,,,64,,,,global route only on the run 4 tree; clock nets without the non-default rule; 18% of M3 and M5 in reserve; 50 iterations; 52 of the overflow on M5 beside the source pair
+lane_08,f9ee2d5,dcc_lane,place,0.3,0.0,-6.8,,,6463,42786,source gap 46.6 um sized for the unpack window; utilization 47.1%; SLVT 0.1%
+lane_08,f9ee2d5,dcc_lane,cts,-2.1,-4.8,2.0,,,,48660,3940 hold buffers; repair after the tree 444 s against 5384 s in run 4; SLVT 1.1%
+lane_08,f9ee2d5,dcc_lane,grt,,,,158,,,,overflow only in the 10.1 um west gap and at the western SRAM's pin edge (111 on M5); none over or beside the eastern SRAM; wirelength 526 mm against 609 mm in run 7
+top_02,f9ee2d5,dcc_top,place,-289.9,-119352.3,,,,,40385,703.7 x 351.0 um against the lane views of run lane_04 after its clock tree; worst paths from the shared write-side reset copy (-427.7 ps) and an unbuffered broadcast net to four lanes (-287.1 ps); SLVT and area not read

@@ -37,6 +37,16 @@ M6_PITCH = 0.064
 M2_TRACKS_PER_UM = 7 / ROW_HEIGHT
 SRAM_M6_SHARE = 0.90
 BAND_TRACKS_PER_UM = M2_TRACKS_PER_UM / 3 + 0.75 / M4_PITCH + 0.75 * 0.86 / M6_PITCH
+
+# Routing in the west gap
+# The in_ pins on the die's edge and the western SRAM's pins face each other
+# across the gap, in different orders, so about half of their nets run
+# vertically there on M3 and M5 at the router's 75%. Run 8 overflowed in a
+# 10.1 um gap sized for its cells alone.
+M3_PITCH = 0.036
+M5_PITCH = 0.048
+VERTICAL_TRACKS_PER_UM = 0.75 / M3_PITCH + 0.75 / M5_PITCH
+TURNING_SHARE = 0.5
 CROSSING_GROWTH = 1.28
 BAND_DENSITY = 40
 
@@ -192,11 +202,14 @@ def main():
     print(f"floorplan: band {band:.1f} um, die {die_width:.3f} x {die_height:.3f} um, "
           f"placed cells about {cell_area:.0f} um2")
 
-    # Size the west gap for the input register and the SRAM's hold buffers
+    # Size the west gap for the input register, the SRAM's hold buffers and the
+    # wires that turn there
     out_bits = sum(width for name, (direction, width) in ports.items()
                    if name.startswith("out_") and direction == "output")
     input_area = in_bits * scan_area + sram_inputs * HOLD_BUFFERS_PER_INPUT * buffer_area
-    west_gap = snap_up(input_area / UTILIZATION / core_height + ROW_HALO, SITE_WIDTH)
+    cell_gap = input_area / UTILIZATION / core_height
+    wire_gap = TURNING_SHARE * (in_bits + sram_inputs + sram_outputs) / VERTICAL_TRACKS_PER_UM
+    west_gap = snap_up(max(cell_gap, wire_gap) + ROW_HALO, SITE_WIDTH)
     output_area = out_bits * scan_area
     east_gap = snap_up(max(output_area / UTILIZATION / core_height, 2.0) + ROW_HALO, SITE_WIDTH)
     print(f"floorplan: {in_bits} input bits need a west gap of {west_gap:.2f} um, "

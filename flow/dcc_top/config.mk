@@ -72,9 +72,18 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 150}
 export TNS_END_PERCENT = 100
 
-# Routing layers
+# Clock tree
+# The lanes' views carry their insertion delay, which the tree builder takes
+# into account at their clock pins.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

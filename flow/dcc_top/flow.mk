@@ -19,7 +19,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_LANE_VIEWS=$(TOP_LANE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-check top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-picture
 
 # Synthesis with the lane as a black box
 top-synth:
@@ -37,6 +37,22 @@ top-floorplan:
 # Placement and repair
 top-place:
 	$(ORFS_TOP) do-place
+
+# Clock tree and its repair
+top-cts:
+	$(ORFS_TOP) do-cts
+
+# Global route
+top-grt:
+	$(ORFS_TOP) do-5_1_grt
+
+# Detailed route, antenna repair and filler cells
+top-route:
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS
+top-final:
+	$(ORFS_TOP) do-finish do-gds
 
 # Floorplan and scan targets on the placed top
 top-check:

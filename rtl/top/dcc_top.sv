@@ -38,11 +38,12 @@ module dcc_top #(
   localparam int WEST_LANES = (N_LANES + 1) / 2;
 
   // Copies of the core reset: one for each lane, then the read side, the
-  // crossing and the write side, each driven from a register beside it
+  // crossing, collect and the packer, each driven from a register beside it
   localparam int INGRESS_RESET = N_LANES;
   localparam int CDC_RESET = N_LANES + 1;
-  localparam int WRITE_RESET = N_LANES + 2;
-  localparam int CORE_RESETS = N_LANES + 3;
+  localparam int COLLECT_RESET = N_LANES + 2;
+  localparam int PACKER_RESET = N_LANES + 3;
+  localparam int CORE_RESETS = N_LANES + 4;
 
   logic [CORE_RESETS-1:0]    core_reset_n;
   logic                      ctl_reset_n;
@@ -208,7 +209,7 @@ module dcc_top #(
     .N_LANES(N_LANES)
   ) u_collect (
     .clock(core_clk),
-    .reset_n(core_reset_n[WRITE_RESET]),
+    .reset_n(core_reset_n[COLLECT_RESET]),
     .lane_out_valid(lane_out_valid),
     .lane_out_data(lane_out_data),
     .lane_out_size_valid(lane_out_size_valid),
@@ -225,7 +226,7 @@ module dcc_top #(
 
   dcc_packer u_packer (
     .clock(core_clk),
-    .reset_n(core_reset_n[WRITE_RESET]),
+    .reset_n(core_reset_n[PACKER_RESET]),
     .tile_start(tile_start),
     .slot_size(slot_size),
     .slot_block_size(slot_block_size),

@@ -1,0 +1,19 @@
+# Clock tree repair
+
+# Time against the built tree
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints find only once the tree exists, so they are read again.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Report the slack
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -55,3 +55,52 @@ check: place
 	mkdir -p $(SIGNOFF_OUT)
 	! python3 scripts/check_floorplan.py $(LANE_RESULTS)/3_place.odb --config tests/cases/floorplan_bad_layers.mk > $(SIGNOFF_OUT)/floorplan_bad.log
 	@echo "check_floorplan.py fails on the bad settings, as it must"
+
+# Whole build and sign-off, outside CI
+# Rebuilds both levels to GDS from the checkout, runs the sign-off command on
+# each and the project's own checks. It takes hours on 15 cores.
+.PHONY: signoff lane-signoff lane-final-views top-build top-signoff flat-timing
+
+# Each level's sign-off status is kept so that the project's checks still run
+# after a failing sign-off, and the target fails at the end.
+signoff: lane-signoff top-signoff flat-timing
+	@for level in lane top; do \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || { echo "$$level: sign-off did not pass"; exit 1; }; \
+	done
+
+lane-signoff: final
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/dcc_lane.toml --out $(SIGNOFF_OUT)/lane; echo $$? > $(SIGNOFF_OUT)/lane.status
+	python3 scripts/check_floorplan.py $(LANE_RESULTS)/6_final.odb
+	python3 scripts/clock_report.py $(LANE_RESULTS)/6_final.odb --level dcc_lane --corner slow
+	python3 scripts/clock_report.py $(LANE_RESULTS)/6_final.odb --level dcc_lane --corner fast
+	python3 scripts/scan_shift.py --odb $(LANE_RESULTS)/6_final.odb --top dcc_lane --chains 4
+	scripts/reset_xcheck.sh
+
+# Views of the routed lane, for the top
+lane-final-views: final
+	$(MAKE) lane-views LANE_VIEW_SOURCE=6_final
+
+top-build: lane-final-views
+	$(MAKE) top-synth
+	$(MAKE) top-floorplan
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-grt
+	$(MAKE) top-route
+	$(MAKE) top-final
+
+top-signoff: top-build
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/dcc_top.toml --out $(SIGNOFF_OUT)/top; echo $$? > $(SIGNOFF_OUT)/top.status
+	python3 scripts/check_floorplan.py $(TOP_RESULTS)/6_final.odb
+	python3 scripts/clock_report.py $(TOP_RESULTS)/6_final.odb --level dcc_top --corner slow
+	python3 scripts/clock_report.py $(TOP_RESULTS)/6_final.odb --level dcc_top --corner fast
+	python3 scripts/scan_shift.py --odb $(TOP_RESULTS)/6_final.odb --netlist $(LANE_RESULTS)/6_final.v \
+	  --top dcc_top --chains 36
+
+flat-timing: lane-signoff top-signoff
+	python3 scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v \
+	  --top-spef slow=$(SIGNOFF_OUT)/top/parasitics/slow.spef --top-spef fast=$(SIGNOFF_OUT)/top/parasitics/fast.spef \
+	  --lane-spef slow=$(SIGNOFF_OUT)/lane/parasitics/slow.spef --lane-spef fast=$(SIGNOFF_OUT)/lane/parasitics/fast.spef \
+	  --out $(SIGNOFF_OUT)/flat

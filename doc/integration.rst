@@ -40,7 +40,7 @@ own synchronizers inside the block, so you can assert either alone. Hold
 Physical views
 --------------
 
-The block is about 640 x 320 um with its long side west to east, and uses M1
+The block is 703.7 x 351.0 um with its long side west to east, and uses M1
 to M7. Its supply pins are on M7 straps. Pins are on the edge of their port
 group: ``rd_`` west, ``wr_`` east, ``ctl_``, clocks, resets and scan south.
 Port timing is budgeted at 50% of the core_clk period on the read port, 40%

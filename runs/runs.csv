@@ -17,3 +17,7 @@ lane_08,f9ee2d5,dcc_lane,place,0.3,0.0,-6.8,,,6463,42786,source gap 46.6 um size
 lane_08,f9ee2d5,dcc_lane,cts,-2.1,-4.8,2.0,,,,48660,3940 hold buffers; repair after the tree 444 s against 5384 s in run 4; SLVT 1.1%
 lane_08,f9ee2d5,dcc_lane,grt,,,,158,,,,overflow only in the 10.1 um west gap and at the western SRAM's pin edge (111 on M5); none over or beside the eastern SRAM; wirelength 526 mm against 609 mm in run 7
 top_02,f9ee2d5,dcc_top,place,-289.9,-119352.3,,,,,40385,703.7 x 351.0 um against the lane views of run lane_04 after its clock tree; worst paths from the shared write-side reset copy (-427.7 ps) and an unbuffered broadcast net to four lanes (-287.1 ps); SLVT and area not read
+lane_09,07b70ea,dcc_lane,place,5.1,0.0,-6.5,,,6551,43793,west gap 15.7 um; utilization 47.7%; SLVT 0.0%
+lane_09,07b70ea,dcc_lane,cts,-3.2,-9.5,1.9,,,,,4097 hold buffers; 2996 of the 3181 hold-buffer instances at x < 20 um
+lane_09,07b70ea,dcc_lane,grt,,,,724,,,,stopped at iteration 15; overflow 724 at iteration 10, horizontal, in the west gap among hold-buffer chains on the in_ nets
+top_03,07b70ea,dcc_top,place,-91.0,-560.1,,,,,,twelve reset copies; slew repair after setup repair; -74.1 ps before legalization; failing paths all from the read port's descriptor flag to the east column's take flags and the broadcast clock gates

@@ -8,6 +8,12 @@ source $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Free the delay cells for hold repair
+# The platform bars every xp cell, the HB delay cells among them, so hold
+# repair built chains of about five BUFx2 on each in_ bit. Run 9 put 3,000 of
+# them in the west gap, whose routing then overflowed.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement

@@ -26,6 +26,8 @@ export TOP_LANE_SLOW_LIB = $(TOP_LANE_VIEWS)/dcc_lane_slow.lib
 export TOP_LANE_FAST_LIB = $(TOP_LANE_VIEWS)/dcc_lane_fast.lib
 export ADDITIONAL_LEFS = $(TOP_LANE_LEF)
 export ADDITIONAL_LIBS = $(TOP_LANE_SLOW_LIB)
+export ADDITIONAL_GDS = $(TOP_LANE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Corners
 export CORNERS = slow fast

@@ -8,6 +8,11 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Free the delay cells for hold repair
+# The platform bars every xp cell, the HB delay cells among them, and hold
+# repair then builds long chains of BUFx2.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement

@@ -4,11 +4,13 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Keep the column copies of the broadcast registers
-# The west and east copies of the descriptor flag and the configuration load
-# the same values, and merging them would make one register drive both columns.
+# The west and east copies of the descriptor flags, the ready flag and the
+# configuration load the same values, and merging them would make one register
+# drive both columns.
 yosys proc
 flatten
-setattr -set keep 1 w:u_ingress.west_* w:u_ingress.east_* %u %ci1 t:\$dff %i
+setattr -set keep 1 w:u_ingress.west_* w:u_ingress.east_* %u w:u_ingress.port_first %u \
+  w:u_ingress.port_desc %u w:u_ingress.ready %u %ci1 t:\$dff %i
 
 # Keep the copies of the core reset's last stage
 # They load the same value, and each drives one lane or one group of the top's

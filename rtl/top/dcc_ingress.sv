@@ -41,8 +41,13 @@ module dcc_ingress #(
   logic [511:0]       port_data;
   logic [31:0]        port_desc;
 
+  logic               east_port_first;
+  logic               east_port_cont;
+  logic               east_ready;
+
   logic [6:0]         ready_count;
   logic               accept;
+  logic               east_accept;
   logic [N_LANES-1:0] next_lane;
   logic [N_LANES-1:0] tile_lane;
   logic [2:0]         beats_left;
@@ -83,19 +88,37 @@ module dcc_ingress #(
     port_desc <= rd_desc;
   end
 
+  // Copy the descriptor flags for the east column
+  // The east column's take flags are registered in the central strip, 300 um
+  // from the read port, so they are decided from copies that stand there.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      east_port_first <= 1'b0;
+    end else begin
+      east_port_first <= rd_valid & rd_first;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    east_port_cont <= rd_desc[25];
+  end
+
   // A descriptor is judged in the cycle after it arrives, so ready rises 65
   // cycles after reset to take tiles from the 64th cycle on.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       ready_count <= 7'd0;
       ready <= 1'b0;
+      east_ready <= 1'b0;
     end else if (!ready) begin
       ready_count <= ready_count + 7'd1;
       ready <= ready_count == 7'd65;
+      east_ready <= ready_count == 7'd65;
     end
   end
 
   assign accept = port_first & ready & config_enable;
+  assign east_accept = east_port_first & east_ready & config_enable;
 
   // Size the tile in 32-bit words
   assign size0 = port_desc[3:0];
@@ -153,7 +176,10 @@ module dcc_ingress #(
   end
 
   // Share the last beat with a CONT tile
-  assign take_next = take_own | (accept && port_desc[25] ? next_lane : '0);
+  assign take_next[WEST_LANES-1:0] = take_own[WEST_LANES-1:0]
+                                   | (accept && port_desc[25] ? next_lane[WEST_LANES-1:0] : '0);
+  assign take_next[N_LANES-1:WEST_LANES] = take_own[N_LANES-1:WEST_LANES]
+                                         | (east_accept && east_port_cont ? next_lane[N_LANES-1:WEST_LANES] : '0);
 
   // Broadcast registers, one copy per lane column
 

@@ -21,3 +21,7 @@ lane_09,07b70ea,dcc_lane,place,5.1,0.0,-6.5,,,6551,43793,west gap 15.7 um; utili
 lane_09,07b70ea,dcc_lane,cts,-3.2,-9.5,1.9,,,,,4097 hold buffers; 2996 of the 3181 hold-buffer instances at x < 20 um
 lane_09,07b70ea,dcc_lane,grt,,,,724,,,,stopped at iteration 15; overflow 724 at iteration 10, horizontal, in the west gap among hold-buffer chains on the in_ nets
 top_03,07b70ea,dcc_top,place,-91.0,-560.1,,,,,,twelve reset copies; slew repair after setup repair; -74.1 ps before legalization; failing paths all from the read port's descriptor flag to the east column's take flags and the broadcast clock gates
+top_03,07b70ea,dcc_top,cts,-968.2,-108874.8,,,,,,stopped in repair at -484.5 ps; 2277 failing endpoints, the worst at clock gate enables; the tree put the 8 lanes and the 95 clock gates on one macro tree, clocked early by the lanes' 352 ps insertion
+lane_10,5183d7a,dcc_lane,cts,-0.8,-0.9,2.9,,,,,run 9 placement; HB delay cells free for hold repair: 1572 hold buffers against 4097
+lane_10,5183d7a,dcc_lane,grt,-45.9,-9125.9,,0,,,,no overflow after 10 iterations; repair on the global route estimate stopped after 340 passes at -45.9 ps and is left out
+top_04,5183d7a,dcc_top,place,-332.1,-1224.8,,,,,,column copies of the descriptor flags: the read-port paths pass; 12 broadcast bits to the west column detour through the south strip (-332.1 ps)

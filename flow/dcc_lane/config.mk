@@ -75,6 +75,10 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route_report.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# Repair after global route stays off. On the global route estimate the lane
+# read -45.9 ps at 940 ps, which repair had not moved after 340 passes in run
+# 10, and setup reads 20 to 45 ps better once routed and extracted.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -8,6 +8,131 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Read the lane insertion delay
+# The lane's registers lie between its min and max clock tree paths, so the
+# tap aims at the midpoint of the two rising arcs.
+set liberty [open $::env(TOP_LANE_SLOW_LIB)]
+set text [read $liberty]
+close $liberty
+if { ![regexp {time_unit\s*:\s*"1ps"} $text] } {
+  error "$::env(TOP_LANE_SLOW_LIB) is not in ps"
+}
+set pin_name [[[lindex $::lane_clock_pins 0 0] getMTerm] getName]
+regexp -indices "pin\\(\\s*\"?$pin_name\"?\\s*\\)" $text start
+set body [string range $text [lindex $start 0] [string first "pin(" $text [lindex $start 1]]]
+set paths {}
+foreach timing [lrange [split [string map {timing() \x01} $body] \x01] 1 end] {
+  if { [regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $timing -> side]
+       && [regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $timing -> value] } {
+    dict set paths $side $value
+  }
+}
+if { [dict size $paths] != 2 } {
+  error "no min and max clock tree paths for $pin_name in $::env(TOP_LANE_SLOW_LIB)"
+}
+set insertion [sta::time_sta_ui [expr { ([dict get $paths min] + [dict get $paths max]) / 2 * 1e-12 }]]
+
+# Measure the register median
+proc register_median { clock } {
+  set times [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] \
+    { get_property $pin arrival_max_rise }]]
+  return [lindex $times [expr { [llength $times] / 2 }]]
+}
+set clock [lindex $::lane_clock_pins 0 2]
+set median [register_median $clock]
+set target [expr { $median - $insertion }]
+puts [format "Lane clock: register median %.1f, insertion %.1f, target %.1f" $median $insertion $target]
+
+# Collect the tap points of the ungated tree
+# Every buffer input upstream of the clock gates is a tap point, with its
+# location and arrival.
+set block [ord::get_db_block]
+set taps {}
+set counts {}
+set nets [list [lindex $::lane_clock_pins 0 1]]
+while { [llength $nets] } {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set output [[$iterm getInst] getFirstOutput]
+    if { ![$iterm isInputSignal] || $output == "NULL" || [$output getNet] == "NULL"
+         || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend taps [list $x $y [get_property $pin arrival_max_rise] $net [get_full_name $pin]]
+    dict incr counts [$master getName]
+    lappend nets [$output getNet]
+  }
+}
+set master [[ord::get_db] findMaster [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]]
+puts "Lane clock: [llength $taps] tap points, branches of [$master getName]"
+
+# Tap each lane
+# The branch from the tap runs first north or south, then east or west, with
+# a buffer every 100 um. Its delay at the slow corner is taken as 40 ps plus
+# 0.75 ps/um, as measured on the first branches built on this tree.
+set spacing [expr { 100 * [$block getDbUnitsPerMicron] }]
+set index 0
+foreach lane $::lane_clock_pins {
+  set iterm [lindex $lane 0]
+  lassign [$iterm getAvgXY] found lane_x lane_y
+  set best {}
+  foreach tap $taps {
+    lassign $tap x y arrival
+    set length [expr { abs($lane_x - $x) + abs($lane_y - $y) }]
+    set estimate [expr { $arrival + 40 + 0.75 * $length / [$block getDbUnitsPerMicron] }]
+    set error [expr { abs($estimate - $target) }]
+    if { $best == {} || $error < [lindex $best 0] } {
+      set best [list $error $length $tap]
+    }
+  }
+  lassign $best error length tap
+  lassign $tap x y arrival net name
+  set stages [expr { max(1, int(ceil($length / double($spacing)))) }]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set buffer [odb::dbInst_create $block $master "clkbuf_lane_${index}_$stage"]
+    set run [expr { $length * $stage / $stages }]
+    set rise [expr { abs($lane_y - $y) }]
+    if { $run <= $rise } {
+      $buffer setLocation $x [expr { $y + ($lane_y > $y ? $run : -$run) }]
+    } else {
+      $buffer setLocation [expr { $x + ($lane_x > $x ? 1 : -1) * ($run - $rise) }] $lane_y
+    }
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+      if { [$pin isInputSignal] } {
+        $pin connect $net
+      }
+    }
+    set net [odb::dbNet_create $block "clknet_lane_${index}_$stage"]
+    $net setSigType CLOCK
+    [$buffer getFirstOutput] connect $net
+  }
+  $iterm connect $net
+  puts [format "Lane clock: %s/%s tapped at %s (%.1f) through %d buffers over %.0f um" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name $arrival $stages \
+    [expr { $length / double([$block getDbUnitsPerMicron]) }]]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Report the lane arrivals
+proc report_lane_arrivals { clock insertion } {
+  set median [register_median $clock]
+  foreach lane $::lane_clock_pins {
+    set iterm [lindex $lane 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "Lane clock: %s arrives %.1f, registers inside %.1f against the median %.1f (%+.1f)" \
+      [get_full_name $pin] $arrival [expr { $arrival + $insertion }] $median \
+      [expr { $arrival + $insertion - $median }]]
+  }
+}
+report_lane_arrivals $clock $insertion
+
 # Free the delay cells for hold repair
 # The platform bars every xp cell, the HB delay cells among them, and hold
 # repair then builds long chains of BUFx2.
@@ -19,6 +144,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Report the slack
+report_lane_arrivals $clock $insertion
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -95,9 +95,10 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
      - Both R0 in a row; a buffer gap before the western one; a 10 um gap
        behind it for the eastern one's pins and the unpack window; no M6
        straps over the pair.
-     - the lane's floorplan and global route; run ``lane_03`` and its
-       congestion map of the source-SRAM region in ``runs/`` (overflow
-       across the pair, which set a taller outline)
+     - the lane's floorplan and global route; runs ``lane_03`` (overflow
+       across the pair, which set a taller outline), ``lane_08`` (the window
+       between the SRAMs, P1) and ``lane_10`` (no overflow; its congestion
+       map of the source-SRAM region is in ``runs/``)
    * - R9
      - A 4-beat tile is written in cycles 3 to 6 of the single-port source
        buffer, so the first read returns in cycle 8, and shipping, collect and
@@ -189,7 +190,8 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
      - serious
      - The gap is sized for the window at 60% density (46.6 um); the band
        below the gap is open to it. The lane's outline is unchanged.
-     - the lane's global route, run ``lane_08``
+     - the lane's global route, runs ``lane_08`` (no overflow left at the
+       eastern SRAM) and ``lane_10`` (none anywhere)
    * - P2
      - The lane's first placements need 261.6 x 69.7 um at 48%
        utilization, so eight lanes do not fit 640 x 320 um with 12 um

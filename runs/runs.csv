@@ -25,3 +25,4 @@ top_03,07b70ea,dcc_top,cts,-968.2,-108874.8,,,,,,stopped in repair at -484.5 ps;
 lane_10,5183d7a,dcc_lane,cts,-0.8,-0.9,2.9,,,,,run 9 placement; HB delay cells free for hold repair: 1572 hold buffers against 4097
 lane_10,5183d7a,dcc_lane,grt,-45.9,-9125.9,,0,,,,no overflow after 10 iterations; repair on the global route estimate stopped after 340 passes at -45.9 ps and is left out
 top_04,5183d7a,dcc_top,place,-332.1,-1224.8,,,,,,column copies of the descriptor flags: the read-port paths pass; 12 broadcast bits to the west column detour through the south strip (-332.1 ps)
+top_05,0cbd5e9,dcc_top,cts,-453.6,-21505.1,-66.4,,,,,top_03 placement; lanes tapped onto the built tree 352 ps ahead of the register median (-30.0 to +4.7 ps); 80 clock gates split into 310 copies; tree buffers kept out of repair; register median 954 ps; worst at clock gate enables fed from u_ingress.port_first

@@ -9,8 +9,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Read the lane insertion delay
-# The lane's registers lie between its min and max clock tree paths, so the
-# tap aims at the midpoint of the two rising arcs.
+# The tap aims at the min clock tree path, not at the middle of the lane's
+# registers, because setup into the lanes binds and the paths out of them
+# kept 90 ps of slack with the midpoint.
 set liberty [open $::env(TOP_LANE_SLOW_LIB)]
 set text [read $liberty]
 close $liberty
@@ -18,7 +19,9 @@ if { ![regexp {time_unit\s*:\s*"1ps"} $text] } {
   error "$::env(TOP_LANE_SLOW_LIB) is not in ps"
 }
 set pin_name [[[lindex $::lane_clock_pins 0 0] getMTerm] getName]
-regexp -indices "pin\\(\\s*\"?$pin_name\"?\\s*\\)" $text start
+if { ![regexp -indices "pin\\(\\s*\"?$pin_name\"?\\s*\\)" $text start] } {
+  error "no pin $pin_name in $::env(TOP_LANE_SLOW_LIB)"
+}
 set body [string range $text [lindex $start 0] [string first "pin(" $text [lindex $start 1]]]
 set paths {}
 foreach timing [lrange [split [string map {timing() \x01} $body] \x01] 1 end] {
@@ -30,18 +33,30 @@ foreach timing [lrange [split [string map {timing() \x01} $body] \x01] 1 end] {
 if { [dict size $paths] != 2 } {
   error "no min and max clock tree paths for $pin_name in $::env(TOP_LANE_SLOW_LIB)"
 }
-set insertion [sta::time_sta_ui [expr { ([dict get $paths min] + [dict get $paths max]) / 2 * 1e-12 }]]
+set insertion [sta::time_sta_ui [expr { [dict get $paths min] * 1e-12 }]]
+puts "Lane clock: clock tree paths of $pin_name [dict get $paths min] to [dict get $paths max] ps"
 
 # Measure the register median
+proc sta_pin { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
 proc register_median { clock } {
   set times [lsort -real [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] \
     { get_property $pin arrival_max_rise }]]
   return [lindex $times [expr { [llength $times] / 2 }]]
 }
-set clock [lindex $::lane_clock_pins 0 2]
-set median [register_median $clock]
+set lane_clock [lindex $::lane_clock_pins 0 2]
+set median [register_median $lane_clock]
 set target [expr { $median - $insertion }]
 puts [format "Lane clock: register median %.1f, insertion %.1f, target %.1f" $median $insertion $target]
+
+# Find the buffer cells
+set buffer_cells {}
+foreach cell [get_lib_cells */*] {
+  if { [get_property $cell is_buffer] } {
+    dict set buffer_cells [get_name $cell] 1
+  }
+}
 
 # Collect the tap points of the ungated tree
 # Every buffer input upstream of the clock gates is a tap point, with its
@@ -56,11 +71,11 @@ while { [llength $nets] } {
     set master [[$iterm getInst] getMaster]
     set output [[$iterm getInst] getFirstOutput]
     if { ![$iterm isInputSignal] || $output == "NULL" || [$output getNet] == "NULL"
-         || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer] } {
+         || ![dict exists $buffer_cells [$master getName]] } {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set pin [sta_pin $iterm]
     lappend taps [list $x $y [get_property $pin arrival_max_rise] $net [get_full_name $pin]]
     dict incr counts [$master getName]
     lappend nets [$output getNet]
@@ -83,12 +98,12 @@ foreach lane $::lane_clock_pins {
     lassign $tap x y arrival
     set length [expr { abs($lane_x - $x) + abs($lane_y - $y) }]
     set estimate [expr { $arrival + 40 + 0.75 * $length / [$block getDbUnitsPerMicron] }]
-    set error [expr { abs($estimate - $target) }]
-    if { $best == {} || $error < [lindex $best 0] } {
-      set best [list $error $length $tap]
+    set miss [expr { abs($estimate - $target) }]
+    if { $best == {} || $miss < [lindex $best 0] } {
+      set best [list $miss $length $tap]
     }
   }
-  lassign $best error length tap
+  lassign $best miss length tap
   lassign $tap x y arrival net name
   set stages [expr { max(1, int(ceil($length / double($spacing)))) }]
   for { set stage 0 } { $stage < $stages } { incr stage } {
@@ -111,27 +126,66 @@ foreach lane $::lane_clock_pins {
     [$buffer getFirstOutput] connect $net
   }
   $iterm connect $net
-  puts [format "Lane clock: %s/%s tapped at %s (%.1f) through %d buffers over %.0f um" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name $arrival $stages \
-    [expr { $length / double([$block getDbUnitsPerMicron]) }]]
+  puts [format "Lane clock: %s tapped at %s (%.1f), %.0f um with %d buffers" \
+    [get_full_name [sta_pin $iterm]] $name $arrival \
+    [expr { $length / double([$block getDbUnitsPerMicron]) }] $stages]
   incr index
 }
+
+# Place the branch buffers
 detailed_placement
 estimate_parasitics -placement
 
 # Report the lane arrivals
 proc report_lane_arrivals { clock insertion } {
   set median [register_median $clock]
+  set offsets {}
   foreach lane $::lane_clock_pins {
-    set iterm [lindex $lane 0]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set pin [sta_pin [lindex $lane 0]]
     set arrival [get_property $pin arrival_max_rise]
-    puts [format "Lane clock: %s arrives %.1f, registers inside %.1f against the median %.1f (%+.1f)" \
-      [get_full_name $pin] $arrival [expr { $arrival + $insertion }] $median \
-      [expr { $arrival + $insertion - $median }]]
+    lappend offsets [expr { $arrival + $insertion - $median }]
+    puts [format "Lane clock: %s arrives %.1f, %+.1f from the register median with the insertion" \
+      [get_full_name $pin] $arrival [lindex $offsets end]]
+  }
+  puts [format "Lane clock: register median %.1f, lanes %+.1f to %+.1f from it" $median \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+report_lane_arrivals $lane_clock $insertion
+
+# Keep the tree buffers out of timing repair
+# Repair swapped 16 tree buffers, the root among them, to SL cells and pulled
+# the flops of the west gates up to 200 ps early. The buffers stay fixed for
+# the later stages, whose repair would do the same. The clock gates are left
+# free, because repair buffers their enables.
+set nets {}
+foreach tree_clock [all_clocks] {
+  foreach source [get_property $tree_clock sources] {
+    lappend nets [[$block findBTerm [get_full_name $source]] getNet]
   }
 }
-report_lane_arrivals $clock $insertion
+set fixed 0
+set seen {}
+while { [llength $nets] } {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    set cell [[$inst getMaster] getName]
+    if { ![$iterm isInputSignal] || $output == "NULL" || [$output getNet] == "NULL"
+         || [dict exists $seen [$inst getName]] } {
+      continue
+    }
+    if { [dict exists $buffer_cells $cell] } {
+      $inst setDoNotTouch 1
+      incr fixed
+    } elseif { ![string match ICG* $cell] } {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    lappend nets [$output getNet]
+  }
+}
+puts "Clock tree: $fixed buffers kept out of repair"
 
 # Free the delay cells for hold repair
 # The platform bars every xp cell, the HB delay cells among them, and hold
@@ -144,7 +198,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Report the slack
-report_lane_arrivals $clock $insertion
+report_lane_arrivals $lane_clock $insertion
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -29,7 +29,8 @@ puts "Clock tree: [llength $::lane_clock_pins] lane clock pins taken off"
 # Split large clock gates
 # Most gates drive 128 flops spread over a strip up to 260 um long, and their
 # subtrees then clock the gate about 280 ps before the flops that drive its
-# enable. Each copy takes a compact group of flops along the strip.
+# enable. Each copy takes a group of at most 32 flops along the strip, which
+# halves that lead.
 set limit 32
 set gates 0
 set copies_made 0

@@ -125,3 +125,22 @@ and fails on any unknown control output from the third edge after reset. Icarus
 takes the else branch of an ``if`` on an unknown condition, so a missing reset
 whose only effect passes through such a branch is not seen; the random starts
 of signoff's gate-level check cover that case.
+
+``scripts/clock_report.py`` reads one level's database after the clock tree
+at one corner and prints the insertion delay and skew of every clock, the
+macro clock pins against the register median and the spread of the port
+registers. It fails on an SLVT share over 28%, on a clock without a tree and
+on a register clock pin under no clock. It failed, as it must, on the lane's
+placement (no tree) and with the limit file
+``tests/cases/clock_report_bad_limits.toml`` (SLVT at 1%).
+
+``scripts/flat_timing.py`` times the top's final netlist with the lane's
+netlist linked into every lane copy, each copy with its own SPEF, one corner
+and mode a session, and reports the paths across the lane boundary and the
+clock arrival at each lane against its registers. It fails on a lane left as
+a black box, on nets without parasitics and on unconstrained endpoints; it
+failed on scratch netlists with a renamed lane module, on a lane SPEF short
+of every 50th net and on a missing corner. It has run only on placement
+estimates so far, since neither level is routed. In shift mode OpenSTA
+passes no rising edge through a clock gate whose test enable is held at 1,
+so most registers go untimed there and the check fails; that is open.

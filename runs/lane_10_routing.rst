@@ -55,3 +55,28 @@ The worst paths run from the beat registers in the west gap, clocked at
 into ``u_unpack`` ``base`` and ``chunk``. After the tree, on the placement
 estimate with clock wires on M5, the same registers were within 95 ps of
 each other. The routed and extracted database decides which estimate holds.
+
+Detailed route
+--------------
+
+Detailed route ran on 8 threads from the global route database. Its passes
+took 27 to 30 minutes at first and about 5 minutes from the fifth on:
+
+===========  ===========
+Pass         Violations
+===========  ===========
+0            22,858
+1            4,556
+2            4,023
+3            521
+4            284
+5            255
+6            248
+7            244
+===========  ===========
+
+The count stopped falling near 250, and the route was stopped in its eighth
+pass, so there is no routed database, DRC report or GDS of this run yet.
+Not read: where the last 244 violations stand (the router writes its report
+only at the end). Not run: filler cells, the final report, GDS, the views
+of the routed lane and the sign-off run.

@@ -26,3 +26,4 @@ lane_10,5183d7a,dcc_lane,cts,-0.8,-0.9,2.9,,,,,run 9 placement; HB delay cells f
 lane_10,5183d7a,dcc_lane,grt,-45.9,-9125.9,,0,,,,no overflow after 10 iterations; repair on the global route estimate stopped after 340 passes at -45.9 ps and is left out
 top_04,5183d7a,dcc_top,place,-332.1,-1224.8,,,,,,column copies of the descriptor flags: the read-port paths pass; 12 broadcast bits to the west column detour through the south strip (-332.1 ps)
 top_05,0cbd5e9,dcc_top,cts,-453.6,-21505.1,-66.4,,,,,top_03 placement; lanes tapped onto the built tree 352 ps ahead of the register median (-30.0 to +4.7 ps); 80 clock gates split into 310 copies; tree buffers kept out of repair; register median 954 ps; worst at clock gate enables fed from u_ingress.port_first
+lane_10,0cbd5e9,dcc_lane,route,,,,0,244,,,detailed route stopped in its 8th pass: violations 22858 after the first pass then 4556; 4023; 521; 284; 255; 248; 244

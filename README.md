@@ -16,11 +16,11 @@ them; red is the highest usage, none over capacity).
 **Status: not signed off.** The specification, the RTL at full size, its
 testbench and the constraints are in place. The lane is placed, clocked and
 globally routed without overflow (run `lane_10`); its detailed route was
-stopped before it converged. The top is placed on the lane's own timing views
-but misses its placed timing, and its clock tree, routing and GDS are open, as
-are the 1.06 GHz ECO and RTL freeze.
-Bench figures come from commit `5183d7a`; flow figures name their run in
-`runs/`, whose table gives the commit of each.
+stopped at 244 violations. The top is placed on the lane's own timing views
+but misses its placed timing, its clock tree is built but misses setup and
+hold, and its routing and GDS are open, as are the 1.06 GHz ECO and RTL
+freeze. Bench figures come from commit `5183d7a`; flow figures name their run
+in `runs/`, whose table gives the commit of each.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Bench figures come from commit `5183d7a`; flow figures name their run in
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,109 | runs `lane_02`, `top_04` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane +5.1 ps placed at 0.940 ns (run `lane_09`), -0.8 ps after the tree, -192.1 ps on the global route estimate (run `lane_10`); top placed -91.0 ps on the lane's views (run `top_03`), -332.1 ps in run `top_04` on 12 detoured broadcast bits | runs `lane_09`, `lane_10`, `top_03`, `top_04` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane +5.1 ps placed at 0.940 ns (run `lane_09`), -0.8 ps after the tree, -192.1 ps on the global route estimate (run `lane_10`); top placed -91.0 ps on the lane's views (run `top_03`), -332.1 ps in run `top_04` on 12 detoured broadcast bits, -453.6 ps after its tree (run `top_05`) | runs `lane_09`, `lane_10`, `top_03` to `top_05` |
 | core_clk, ECO | 0.943 ns | not started | |
 | ctl_clk | 5 ns | not timed at a routed level | |
 | Lane utilization | 48% | 47.7% placed, 53.9% after global route | runs `lane_09`, `lane_10` |
@@ -57,14 +57,15 @@ floorplan with its global route free of overflow, and the clock tree report
 (`scripts/clock_report.py`).
 
 Open, each listed with its figure in `signoff/pending`: the lane's detailed
-route, GDS and whole sign-off run (run `lane_10` was stopped in detailed
-route), the top's
-placed timing (12 broadcast bits detour in run `top_04`) and its clock tree
-(the tree put the clock gates on the lanes' early macro tree in run
-`top_03`), routing and GDS of the top, every sign-off check of the top that
-needs a routed database, the 1.06 GHz ECO and its configuration, flat timing
-across the hierarchy (`scripts/flat_timing.py` waits for both routed levels),
-and RTL freeze.
+route (run `lane_10` stopped at 244 violations), its GDS and whole sign-off
+run; the top's placed timing (12 broadcast bits detour in run `top_04`) and
+its clock tree (-453.6 ps setup and -66.4 ps hold after repair in run
+`top_05`, with the lanes tapped early and the clock gates split); routing and
+GDS of the top and every sign-off check that needs a routed database; the
+1.06 GHz ECO and its configuration; flat timing across the hierarchy
+(`scripts/flat_timing.py` waits for both routed levels, and fails in shift
+mode, where OpenSTA leaves the registers behind clock gates untimed); and
+RTL freeze.
 
 ## Using the repository
 

@@ -105,7 +105,7 @@ if {[dict get $sorted missing]} {
 
 # Constrain the design
 # The SDC places its port budgets at the mean clock arrival once the tree is
-# built, so it is read after the parasitics. Its helper times the whole design
+# built, so it is read after the parasitics. Its mean-arrival procedure times the whole design
 # to find that arrival. CRPR is off while it runs, because CRPR keeps a clock
 # path for every launching register in the search, which takes minutes here,
 # and it changes no arrival.

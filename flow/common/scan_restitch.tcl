@@ -39,24 +39,58 @@ proc scan_in_net { block port } {
 }
 
 # The pin that the last flop drives: the port, or the input of its buffer
+# The walk back from the port passes a buffer only while the net it drives
+# serves the scan output alone. A buffer that repair put on the last flop's
+# output also drives functional loads; in run lane_13 the walk passed such a
+# buffer, and the rejoin moved its input, with two functional loads, to the
+# new last flop (u_decode.staging[258] to [298]; equivalence failed on
+# u_tile_buffer.bank_element[2] and [34] from the clock tree stage on).
 proc scan_out_pin { block port } {
   set bterm [$block findBTerm $port]
   set pin $bterm
   set net [$bterm getNet]
   while { $net != "NULL" } {
     set driver "NULL"
+    set loads 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
       }
     }
-    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    incr loads [llength [$net getBTerms]]
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] || $loads != 1 } {
       break
     }
     set pin [$driver findITerm A]
     set net [$pin getNet]
   }
   return $pin
+}
+
+# Whether a net reaches another through plain buffers
+proc scan_reaches { net target } {
+  set frontier [list $net]
+  for { set depth 0 } { $depth < 40 && [llength $frontier] } { incr depth } {
+    set next_frontier {}
+    foreach here $frontier {
+      if { $here == $target } {
+        return 1
+      }
+      foreach iterm [$here getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isInputSignal] && [scan_is_buffer $inst] } {
+          set out [[$inst getFirstOutput] getNet]
+          if { $out != "NULL" } {
+            lappend next_frontier $out
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return 0
 }
 
 # Whether an instance is a plain buffer
@@ -115,8 +149,10 @@ proc scan_chain_flops { block in_port out_port } {
     lappend link_buffers {*}$buffers
     set net [[$next findITerm QN] getNet]
   }
+  # The last flop's output reaches the scan_out pin directly or through
+  # buffers that also serve functional loads
   set end [[scan_out_pin $block $out_port] getNet]
-  if { $net == "NULL" || $end != $net } {
+  if { $net == "NULL" || $end == "NULL" || ![scan_reaches $net $end] } {
     utl::error FLW 923 "The chain from $in_port does not reach $out_port\
       ([llength $flops] flops followed)."
   }

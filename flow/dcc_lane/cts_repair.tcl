@@ -15,6 +15,14 @@ source $::env(LANE_FLOW_DIR)/../common/scan_restitch.tcl
 restitch_chains_by_leaf 0 4
 estimate_parasitics -placement
 
+# Repair slew and load on the new scan links
+# A link now joins neighbours on a leaf, but the first flop of each leaf run
+# can lie far from the last of the run before, and a scan flop drives it from
+# its QN alone: run lane_13 signed off with 349 pins over the slew limit at
+# SS, the worst a scan input at 1.27 ns (u_unpack.block_start[8]).
+repair_design
+estimate_parasitics -placement
+
 # Free the delay cells for hold repair
 # The platform bars every xp cell, the HB delay cells among them, so hold
 # repair built chains of about five BUFx2 on each in_ bit. Run 9 put 3,000 of

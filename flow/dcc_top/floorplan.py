@@ -18,9 +18,14 @@ CHANNEL = 12.0
 NORTH_BAND = 6.0
 LANES_PER_COLUMN = 4
 
-# Lane origins sit on the M4 and M5 track pitch, so that lane pins meet the
-# top's tracks, and x also sits on the site width.
-Y_GRID = 0.048
+# Lane origins sit on the track pitches of the lane's pin layers, so that
+# lane pins meet the top's tracks, and x also sits on the site width. The
+# west and east edges carry pins on M4 (0.048 um pitch) and M6 (0.064 um), so
+# y steps by 0.192 um; the north and south edges carry pins on M5 (0.048 um).
+# On a 0.048 um step the lanes' M6 pins stood 16 nm off the top's M6 tracks,
+# and detailed route found no path to 13 of them (DRT-0255, runs top_09 and
+# top_10).
+Y_GRID = 0.192
 X_GRID = 0.432
 
 

@@ -1,15 +1,18 @@
 # Timing ECO on the routed lane
 #
-# Reads the routed database, times it on extracted parasitics at the slow and
-# the fast corner, repairs setup and hold with every other cell held in place,
-# and routes again only the nets whose pins changed. It writes 6_1_fill.odb,
-# which the finishing stage reads; the platform has no metal fill, so that
-# stage would otherwise copy 5_route.odb unchanged.
+# Reads a routed database (ECO_INPUT), times it on extracted parasitics
+# (ECO_SPEF, from eco_extract.tcl) at the slow and the fast corner, repairs
+# setup and hold with every other cell held in place, routes again only the
+# nets whose pins changed, and writes ECO_OUTPUT. The stage runs it twice
+# (flow/dcc_lane/flow.mk): a first pass with every repair on 5_route.odb, and
+# a second of threshold swaps alone on the first pass's route, which writes
+# 6_1_fill.odb for the finishing stage; the platform has no metal fill, so
+# that stage would otherwise copy 5_route.odb unchanged.
 #
 # ECO_PERIOD_PS, when set, times the ECO at another period than the flow's,
 # with the port budgets taken at that period too.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
 
 if { [info exists ::env(ECO_PERIOD_PS)] && $::env(ECO_PERIOD_PS) != "" } {
@@ -28,13 +31,15 @@ set_propagated_clock [all_clocks]
 # serve instead.
 source $::env(LANE_FLOW_DIR)/global_route.tcl
 
-# Extract and read the parasitics of each corner
-# The extraction rules hold one corner; each timing corner reads the SPEF in a
+# Read the parasitics of each corner
+# They come from eco_extract.tcl, run before this script, since extraction
+# in this session would write its re-encoded wires into the database. The
+# extraction rules hold one corner; each timing corner reads the SPEF in a
 # read of its own, or the fast corner would time without it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+if { ![file exists $spef] } {
+  utl::error FLW 931 "ECO: no parasitics at $spef; run eco_extract.tcl first."
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -61,8 +66,8 @@ foreach inst [$block getInsts] {
 # and its nets are routed again below. ECO_ROUNDS lists the rounds, each over
 # the worst path of every failing endpoint. In run lane_13 the swapped
 # database failed the kit's DRC deck, sign-off's rule check and GDS trace,
-# which the same route without the swaps passes: replace_cell on the routed
-# database breaks the layout in OpenROAD 26Q2, by a mechanism not read yet.
+# which the same route without the swaps passes: that ECO had extracted the
+# wires in the session that wrote the database (eco_extract.tcl).
 proc eco_master_parts { master } {
   if { [regexp {^(.+)x([0-9]+[a-z]*)_ASAP7_75t_(R|L|SL)$} $master -> base size vt] } {
     return [list $base $size $vt]
@@ -216,36 +221,52 @@ foreach round $::env(ECO_ROUNDS) {
 }
 puts "ECO: $swapped threshold swaps, [dict size $resized] upsized cells"
 
-# Repair hold
-# Hold buffers are new nets, which take placement estimates; every other net
-# keeps its extracted wire. ECO_HOLD = 0 leaves hold to the next pass.
-# New and upsized cells need room in the rows and incremental guides; the
-# fillers come back below whenever they were taken out.
-set refill [expr { $::env(ECO_HOLD) || [dict size $resized] > 0 }]
+# Repair slew, load and hold
+# Buffers are new nets, which take placement estimates; every other net
+# keeps its extracted wire. ECO_DESIGN = 1 repairs slew and load first (run
+# lane_13 signed off with 349 pins over the slew limit at SS and one output
+# over its load limit, on nets detoured by the route), ECO_HOLD = 1 then
+# repairs hold. New and resized cells need room in the rows and incremental
+# guides; the fillers come back below whenever they were taken out.
+set refill [expr { $::env(ECO_DESIGN) || $::env(ECO_HOLD) || [dict size $resized] > 0 }]
 if { $refill } {
   remove_fillers
   global_route -start_incremental
-}
-if { $::env(ECO_HOLD) } {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+if { $::env(ECO_DESIGN) } {
+  repair_design
+  puts "ECO: after slew and load repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+if { $::env(ECO_HOLD) } {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing_helper -hold
 }
 
 # Find the new and changed cells
+# A cell is changed when it is new, or when its master changed other than
+# by threshold alone (repair may resize cells as well as add buffers).
+proc eco_footprint { master } {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] || [dict exists $resized $name] } {
+  if { ![dict exists $before $name] } {
+    lappend changed $inst
+  } elseif { [eco_footprint [dict get $before $name]] ne [eco_footprint [[$inst getMaster] getName]] } {
     lappend changed $inst
   }
 }
-puts "ECO: [llength $changed] new or upsized cells"
+puts "ECO: [llength $changed] new or resized cells"
 
-# With no new or upsized cell no net is routed again.
+# With no new or resized cell no net is routed again.
 if { [llength $changed] > 0 } {
   # Legalize only those, with every other cell held
   set is_changed [dict create]
@@ -281,7 +302,7 @@ if { [llength $changed] > 0 } {
   }
   puts "ECO: wires of $rerouted nets taken up"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 
@@ -292,9 +313,15 @@ if { $refill } {
   check_placement
 }
 
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+
 # Time the result on fresh parasitics
+# The database is written first: extraction encodes the wires again in
+# memory (eco_extract.tcl).
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_after.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -303,6 +330,3 @@ puts "ECO: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

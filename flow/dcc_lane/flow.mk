@@ -35,7 +35,7 @@ LANE_CTS_INPUTS := $(LANE_STAMPS)/place.sum \
 LANE_GRT_INPUTS := $(LANE_STAMPS)/cts.sum \
   $(addprefix $(LANE_DIR)/,global_route.tcl global_route_report.tcl stage_report.tcl)
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/grt.sum
-LANE_ECO_INPUTS := $(LANE_STAMPS)/route.sum $(addprefix $(LANE_DIR)/,eco.tcl global_route.tcl)
+LANE_ECO_INPUTS := $(LANE_STAMPS)/route.sum $(addprefix $(LANE_DIR)/,eco_extract.tcl eco.tcl global_route.tcl)
 LANE_FINAL_INPUTS := $(LANE_STAMPS)/eco.sum
 
 .PHONY: synth floorplan place cts grt route eco final lane-clean lane-force
@@ -113,9 +113,20 @@ $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.sum
 
 # Timing ECO on the routed database
 # It writes 6_1_fill.odb in place of the platform's fill step, which has no
-# metal fill here and would copy 5_route.odb unchanged.
+# metal fill here and would copy 5_route.odb unchanged. The wires are
+# extracted in a session of its own, which writes no database.
+# The first pass takes every repair of the ECO section of config.mk and
+# routes the nets it changes; the second swaps thresholds alone on the first
+# pass's route, since the first pass's buffers and new wires move setup
+# slack again.
+LANE_ECO_PASS1 = ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_SPEF=5_4_eco_before.spef
+LANE_ECO_PASS2 = ECO_INPUT=5_4_eco ECO_OUTPUT=6_1_fill ECO_SPEF=5_5_eco_before.spef \
+  ECO_DESIGN=0 ECO_HOLD=0 ECO_ROUNDS='$$(ECO_FINAL_ROUNDS)'
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.sum
-	$(ORFS_LANE) RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
+	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	@touch $@
 
 # Final report and GDS

@@ -55,3 +55,10 @@ lane_13,c9f31b6,dcc_lane,grt,-63.3,-3160.7,-9.9,0,,7471,47792,lane_12's clock tr
 lane_13,c9f31b6,dcc_lane,route,,,,0,0,,,detailed route converged in 14 passes (23561; 5048; 4219; 275; 40; 23; 23; 4; 4; 4; 4; 3; 3; 0) in 1 h 40 min; 0 antenna violations
 lane_13,6521efc,dcc_lane,eco,0.4,0.0,-8.0,,,,,own extraction at 0.940 ns: -111.5 ps before; 2005 threshold swaps in three rounds (SLVT 5.3%); hold not repaired; routed wires unchanged
 lane_13,6521efc,dcc_lane,final,0.2,,-8.0,,,7389,,whole sign-off at 0.980 ns: setup met at every corner; final netlist differs from the RTL on 2 registers and fails 12 of 24 gate-level runs; DRC deck: 10808 V1 enclosure, 1437 M2 and M3 corner-to-corner, 12 V1 corner and 2 M2 spacing misses; 14 M2 shapes missing from the GDS; port skew 54.1 ps; 349 slew misses
+lane_14,49892bb,dcc_lane,cts,-2.3,-2.3,4.2,,,,,lane_12's placement; scan reordering no longer moves a functional buffer (equivalence passes on 4_cts.odb); repair_design after reordering: 53 buffers on 19 nets; 23 hold buffers
+lane_14,49892bb,dcc_lane,grt,-88.5,-2727.0,-9.9,0,,7477,47841,utilization 54.5%; 607967 um of wire; SLVT 3.7%
+lane_14,49892bb,dcc_lane,route,,,,0,0,,,detailed route converged in 17 passes (23752; 5006; 4051; 298; 90; 62; 60; 60; 13; 13; 7; 7; 4; 4; 2; 2; 0) in 1 h 44 min on 8 threads; 0 antenna violations; a first copy was killed by the kernel's out-of-memory killer when a second copy of the stage started beside it
+top_11,41eacbb,dcc_top,place,1.2,0.0,,,,,42813,lanes on a 0.192 um step; views of lane_13's final lane
+top_11,41eacbb,dcc_top,cts,-184.5,-4485.2,-125.0,,,,,register median 1075.9 ps; 4449 hold buffers (RSZ-0064); read port registers clocked up to 116.5 ps after the mean register arrival; tree 830 to 1149 ps deep at SS
+top_11,41eacbb,dcc_top,grt,,,,0,,,,no overflow in 36 min on 6 threads; 1464710 um of wire
+top_11,41eacbb,dcc_top,route,,,,,,,,first pass reached 90% with 16968 violations and no DRT-0255 in 1 h 58 min on 6 threads; stopped there to free memory; not routed

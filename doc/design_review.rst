@@ -75,10 +75,11 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
      - The base is placed, clocked and repaired against 0.940 ns, and its SLVT
        share is held at 24% or less.
      - flow settings (``flow/dcc_lane/config.mk``,
-       ``flow/dcc_top/config.mk``); the routed lane of run ``lane_13`` meets
-       setup at 0.980 ns in sign-off after 2,005 threshold swaps on its
-       extracted wires, with an SLVT share of 5.3% (the ECO stage's count);
-       its slack at 0.943 ns was not measured; the top is not routed
+       ``flow/dcc_top/config.mk``); the routed lane of run ``lane_14`` meets
+       setup at 0.980 ns at every corner in sign-off after 1,832 threshold
+       swaps on its extracted wires, with an SLVT share of 5.7%
+       (``scripts/clock_report.py``); its slack at 0.943 ns was not
+       measured; the top is not routed
    * - R7
      - With permuted reads, a change from 1 to 8 samples reads positions 0 to
        6 only after element 56 is written, and 2 reads a cycle then take 28
@@ -103,8 +104,8 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        map of the source-SRAM region is in ``runs/``) and ``lane_11`` (the
        tile regfiles staggered, after run 10's detailed route stalled over
        them; congestion map of the whole lane in ``runs/``), ``lane_12``
-       (congestion maps of the stock and the resistance-aware global route)
-       and ``lane_13`` (routed picture)
+       (congestion maps of the stock and the resistance-aware global route),
+       ``lane_13`` and ``lane_14`` (routed pictures)
    * - R9
      - A 4-beat tile is written in cycles 3 to 6 of the single-port source
        buffer, so the first read returns in cycle 8, and shipping, collect and
@@ -129,7 +130,8 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
      - ``scripts/check_floorplan.py``: 47.8% on the placed lane and 54.6% on
        the final lane of run ``lane_11``, which it fails against 48 +/- 3%;
        the tree and 650 hold buffers make the difference; 54.4% on the final
-       lane of run ``lane_13``, with 86 hold buffers
+       lane of run ``lane_13``, with 86 hold buffers; 54.6% on the final lane
+       of run ``lane_14``
    * - m3
      - If the top clocks lane pins like its own registers, the broadcast
        endpoints run late by the lane's insertion delay.
@@ -137,7 +139,10 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
      - The top's tree reaches each lane's clock pin early by the lane's
        insertion delay.
      - flat timing across the hierarchy, hold at FF (not run yet: the top is
-       not routed)
+       not routed); after the top's tree of run ``top_11`` the eight lane
+       clock pins arrive 661.9 to 670.6 ps, 335.9 to 344.6 ps before the
+       top's register median, against the lane's insertion of 369.1 ps in its
+       slow view (``scripts/clock_report.py``)
    * - m4
      - Scan ports fixed at 36 chains leave ports unread at 6 or 7 lanes.
      - minor

@@ -113,3 +113,29 @@ That database, finished and streamed, then had
 So the ECO stage with hold and slew repair now leaves a clean layout. The
 one setup miss is on the scan output path that run ``lane_13``'s faulty
 reordering built.
+
+Run lane_14: both fixes on a new route
+--------------------------------------
+
+Run ``lane_14`` takes run ``lane_12``'s placement through the clock tree
+stage again with the mended reordering (commit ``49892bb``), routes it, and
+runs the two-pass ECO stage of commit ``48af3f4``:
+
+.. code-block:: text
+
+   after the tree     Scan order: 7782 flops in 4 chains ordered by clock leaf
+                      [INFO RSZ-0038] Inserted 53 buffers in 19 nets.   (slew, after reordering)
+                      worst slack max -2.3   worst slack min 4.2   23 hold buffers
+                      signoff --only equiv on 4_cts.odb: every register proved
+   global route       0 overflow; setup -88.5 ps, TNS -2,727.0 ps
+   detailed route     0 violations in 17 passes (1 h 44 min, 8 threads)
+   ECO, first pass    -175.7 ps before; 1,832 threshold swaps; 98 slew nets (62 buffers,
+                      33 resized); 22 hold buffers; 182 nets routed again, 0 violations
+                      in 7 passes (33 min); worst slack max +3.7, min -6.1
+   ECO, second pass   no failing path at 0.940 ns, no swap
+
+The whole sign-off run (``lane_14_signoff.txt``) has no failing item: 22
+pass, equivalence, the DRC deck, GDS trace and rule check among them, with
+23 of 24 gate-level runs passing; open are hold -6.1 ps at FF on one scan
+path, slew on 52 pins, port skew 58.2 ps, clock slew 79.6 ps at TT, IR drop
+5.69%, and the gate-level run ``testmode``.

@@ -62,3 +62,5 @@ top_11,41eacbb,dcc_top,place,1.2,0.0,,,,,42813,lanes on a 0.192 um step; views o
 top_11,41eacbb,dcc_top,cts,-184.5,-4485.2,-125.0,,,,,register median 1075.9 ps; 4449 hold buffers (RSZ-0064); read port registers clocked up to 116.5 ps after the mean register arrival; tree 830 to 1149 ps deep at SS
 top_11,41eacbb,dcc_top,grt,,,,0,,,,no overflow in 36 min on 6 threads; 1464710 um of wire
 top_11,41eacbb,dcc_top,route,,,,,,,,first pass reached 90% with 16968 violations and no DRT-0255 in 1 h 58 min on 6 threads; stopped there to free memory; not routed
+lane_14,48af3f4,dcc_lane,eco,3.7,0.0,-6.1,,0,,,own extraction at 0.940 ns: -175.7 ps (TNS -10392.6) before; first pass: 1832 threshold swaps (SLVT 5.7%), slew repair (98 nets: 62 buffers, 33 resized), 22 hold buffers, 117 changed cells and 182 nets routed again in 7 passes (2546; 138; 84; 13; 9; 9; 0) in 33 min on 8 threads; second pass: no failing path, no swap
+lane_14,48af3f4,dcc_lane,final,43.7,,-6.1,,0,7407,,whole sign-off at 0.980 ns with no failing item: 22 pass; open: hold -6.1 ps at FF, slew on 52 pins, port skew 58.2 ps, clock slew 79.6 ps at TT, IR 5.69%, gate-level run testmode; power 49.2 mW; utilization 54.6%; SLVT 5.7%; scan shift passes on 4 chains

@@ -96,8 +96,9 @@ Open, each listed with its figure in `signoff/pending`:
 - Lane slew on 52 pins at SS (worst 0.488 ns on `u_unpack/_24027_/SE`, from
   349 in run `lane_13`), port skew 58.2 ps on 120 of 782 port registers and
   clock slew 79.6 ps at TT on 67 pins in `u_decode`.
-- Lane IR drop (5.7% in run `lane_11`): the source SRAMs draw their supply
-  through M5 only; the lane's standard-cell utilization is over 48 +/- 3%.
+- Lane IR drop (5.69% in run `lane_14`, 1.5% allowed): the source SRAMs draw
+  their supply through M5 only; the lane's standard-cell utilization
+  (54.6%) is over 48 +/- 3%.
 - Lane `test_mode`: with `test_mode` = 1 the clock gates are open, so the
   bench run `testmode`, which drives traffic in test mode, fails on the
   final netlist while it passes on the synthesized one. Which behaviour the

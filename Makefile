@@ -88,6 +88,7 @@ top-build: lane-final-views
 	$(MAKE) top-cts
 	$(MAKE) top-grt
 	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) top-final
 
 top-signoff: top-build

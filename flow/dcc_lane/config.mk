@@ -102,6 +102,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
+# The ECO (flow/common/eco.tcl) reads the lane's constraints and global route
+# settings, whose layers the detailed route keeps.
+export ECO_SDC = $(LANE_SDC)
+export ECO_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route.tcl
 # Threshold swaps stop at 20% SLVT cells, a few points under the 28% limit,
 # so that the 1.06 GHz ECO still has room. Cells on failing paths whose output
 # slew is over 80 ps, about twice that of a well-driven net here, are upsized.
@@ -114,7 +118,7 @@ export ECO_UPSIZE_SLEW = 80
 # written the database after extracting it, which took the patches off every
 # routed wire: the detailed route after 3 upsized cells and 24 hold buffers
 # then found 1,547,588 violations in its first pass, and the swaps alone
-# failed the kit's DRC deck (flow/dcc_lane/eco_extract.tcl).
+# failed the kit's DRC deck (flow/common/eco_extract.tcl).
 export ECO_ROUNDS = vt vt vt size
 export ECO_DESIGN = 1
 export ECO_HOLD = 1

@@ -35,7 +35,8 @@ LANE_CTS_INPUTS := $(LANE_STAMPS)/place.sum \
 LANE_GRT_INPUTS := $(LANE_STAMPS)/cts.sum \
   $(addprefix $(LANE_DIR)/,global_route.tcl global_route_report.tcl stage_report.tcl)
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/grt.sum
-LANE_ECO_INPUTS := $(LANE_STAMPS)/route.sum $(addprefix $(LANE_DIR)/,eco_extract.tcl eco.tcl global_route.tcl)
+LANE_ECO_INPUTS := $(LANE_STAMPS)/route.sum $(addprefix $(LANE_DIR)/,global_route.tcl) \
+  $(addprefix $(LANE_ROOT)/flow/common/,eco_extract.tcl eco.tcl)
 LANE_FINAL_INPUTS := $(LANE_STAMPS)/eco.sum
 
 .PHONY: synth floorplan place cts grt route eco final lane-clean lane-force
@@ -123,10 +124,10 @@ LANE_ECO_PASS1 = ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_SPEF=5_4_eco_before.sp
 LANE_ECO_PASS2 = ECO_INPUT=5_4_eco ECO_OUTPUT=6_1_fill ECO_SPEF=5_5_eco_before.spef \
   ECO_DESIGN='$$(ECO_FINAL_DESIGN)' ECO_HOLD='$$(ECO_FINAL_HOLD)' ECO_ROUNDS='$$(ECO_FINAL_ROUNDS)'
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.sum
-	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
-	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
+	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	@touch $@
 
 # Final report and GDS

@@ -116,7 +116,26 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route
 # As in the lane, a route that has not converged by its 30th pass ends there.
+# The router takes its layers from set_routing_layers, which
+# detail_route.tcl sets back to M2 to M7, since the global route ran with M8
+# in its range (global_route.tcl).
 export DETAILED_ROUTE_END_ITERATION = 30
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
+
+# ECO
+# The ECO of the lane (flow/common/eco.tcl) serves the top, with its own
+# constraints, global route settings and detailed route settings (M2 to
+# M7). Threshold swaps stop at 20% SLVT cells, as in the lane.
+export ECO_SDC = $(TOP_SDC)
+export ECO_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export ECO_SLVT_LIMIT = 20
+export ECO_UPSIZE_SLEW = 80
+export ECO_ROUNDS = vt vt vt size
+export ECO_DESIGN = 1
+export ECO_HOLD = 1
+export ECO_FINAL_ROUNDS = vt vt vt
+export ECO_FINAL_DESIGN = 1
+export ECO_FINAL_HOLD = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

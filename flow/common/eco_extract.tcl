@@ -1,4 +1,4 @@
-# Extraction of the routed lane for the timing ECO
+# Extraction of a routed level for the timing ECO
 #
 # Writes the parasitics of ECO_INPUT that the ECO times against (ECO_SPEF),
 # in a session of its own that writes no database. OpenRCX encodes the routed wires again as it

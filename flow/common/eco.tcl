@@ -1,13 +1,17 @@
-# Timing ECO on the routed lane
+# Timing ECO on a routed level
 #
 # Reads a routed database (ECO_INPUT), times it on extracted parasitics
 # (ECO_SPEF, from eco_extract.tcl) at the slow and the fast corner, repairs
 # setup and hold with every other cell held in place, routes again only the
-# nets whose pins changed, and writes ECO_OUTPUT. The stage runs it twice
-# (flow/dcc_lane/flow.mk): a first pass with every repair on 5_route.odb, and
-# a second of threshold swaps alone on the first pass's route, which writes
-# 6_1_fill.odb for the finishing stage; the platform has no metal fill, so
-# that stage would otherwise copy 5_route.odb unchanged.
+# nets whose pins changed, and writes ECO_OUTPUT. Each level's ECO stage runs
+# it twice (flow/dcc_lane/flow.mk, flow/dcc_top/flow.mk): a first pass with
+# every repair on 5_route.odb, and a second on the first pass's route, which
+# writes 6_1_fill.odb for the finishing stage; the platform has no metal fill,
+# so that stage would otherwise copy 5_route.odb unchanged.
+#
+# The level's config.mk gives ECO_SDC (its constraints) and
+# ECO_GLOBAL_ROUTE_TCL (its global route settings); PRE_DETAIL_ROUTE_TCL,
+# when the level has one, gives its detailed route settings.
 #
 # ECO_PERIOD_PS, when set, times the ECO at another period than the flow's,
 # with the port budgets taken at that period too.
@@ -19,7 +23,7 @@ if { [info exists ::env(ECO_PERIOD_PS)] && $::env(ECO_PERIOD_PS) != "" } {
   set ::env(PERIOD) $::env(ECO_PERIOD_PS)
   set ::env(BUDGET_PERIOD) $::env(ECO_PERIOD_PS)
   set ::clock_tree_built 1
-  source $::env(LANE_SDC)
+  source $::env(ECO_SDC)
 }
 set_propagated_clock [all_clocks]
 
@@ -29,7 +33,7 @@ set_propagated_clock [all_clocks]
 # global route here took up every detailed wire in run lane_11's ECO, so
 # its detailed route started again on every net; the guides in the database
 # serve instead.
-source $::env(LANE_FLOW_DIR)/global_route.tcl
+source $::env(ECO_GLOBAL_ROUTE_TCL)
 
 # Read the parasitics of each corner
 # They come from eco_extract.tcl, run before this script, since extraction
@@ -248,6 +252,16 @@ if { $::env(ECO_HOLD) } {
   repair_timing_helper -hold
 }
 
+# The level's detailed route settings
+# The top's global route settings put M8 in the range of the global router
+# only; its detailed route settings give M7 back as the top layer, before the
+# route and before the database is written.
+proc eco_route_settings { } {
+  if { [env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL] } {
+    source $::env(PRE_DETAIL_ROUTE_TCL)
+  }
+}
+
 # Find the new and changed cells
 # A cell is changed when it is new, or when its master changed other than
 # by threshold alone (repair may resize cells as well as add buffers).
@@ -302,6 +316,7 @@ if { [llength $changed] > 0 } {
   }
   puts "ECO: wires of $rerouted nets taken up"
   global_route -end_incremental
+  eco_route_settings
   detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
@@ -313,6 +328,7 @@ if { $refill } {
   check_placement
 }
 
+eco_route_settings
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
 

@@ -76,3 +76,5 @@ top_13,c0424bd,dcc_top,grt,,,,,,,,global route with the flow's repair after it, 
 top_14,2acc943,dcc_top,place,0.0,0.0,,,,,,one copy of the source and target configuration per lane (RTL after freeze; reverted); views of lane_14's final lane
 top_14,2acc943,dcc_top,cts,-78.9,-707.2,-16.6,,,,,22 hold buffers (RSZ-0064: hold repair stopped on setup-critical read port inputs); insertion 711.5 to 849.6 ps at SS, skew 138.1 ps; lanes -5.0 to +6.2 ps
 top_14,2acc943,dcc_top,grt,-608.1,-16326.3,-316.1,0,,,,no overflow in 32 min on 6 threads; 1485074 um; on the global route estimate a reset copy into lane 4's core_rst_n -608.1 ps and the lane copies into cfg_ pins up to -207.2 ps; RTL change reverted
+top_15,98288b5,dcc_top,grt,-19.2,-621.5,-31.7,0,,,,top_13's tree database; global route with M8 at no capacity so that M7 over the lanes stays open (M7 resources 2586889 to 4287508); 1439250 um in 16 min 31 s on 14 threads; estimate at 940 ps read in a session of its own on the same settings
+top_15,98288b5,dcc_top,route,,,,,17217,,,first detailed route pass at 90% after 1 h 03 min on 14 threads (23.7 GB); stopped before the pass ended

@@ -27,9 +27,10 @@ pins, port skew 58.2 ps and clock slew 79.7 ps, IR drop 5.7% and the
 gate-level bench run `testmode` stay open, each listed in `signoff/pending`. At 0.943 ns the routed lane meets setup at SS by
 +6.7 ps before any ECO. The top is placed and clocked on the frozen RTL (run
 `top_13`: +1.9 ps placed, -17.3 ps and -12.8 ps hold after its tree, against
--184.5 ps and -125.0 ps in run `top_11`) and globally routed without overflow,
-but it has no detailed route, GDS or sign-off run: run `top_11`'s detailed
-route did not converge and was stopped. The 1.06 GHz ECO and flat timing are
+-184.5 ps and -125.0 ps in run `top_11`) and globally routed without overflow
+with M7 open over the lanes (run `top_15`: -19.2 ps at 0.940 ns on the
+global route estimate), but it has no finished detailed route, GDS or
+sign-off run: run `top_15`'s detailed route was stopped in its first pass. The 1.06 GHz ECO and flat timing are
 open. Bench figures come from commit `075be6c`; flow figures name their run
 in `runs/`, whose table gives the commit of each.
 
@@ -42,7 +43,7 @@ in `runs/`, whose table gives the commit of each.
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,017 | runs `lane_02`, `top_13` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane: +2.8 ps placed at 0.940 ns (run `lane_12`), -2.3 ps after the tree, -88.5 ps on the global route estimate, -175.7 ps on the routed lane's extraction, +3.7 ps after the ECO stage (1,832 threshold swaps, 65 slew and 25 hold buffers, 188 nets routed again); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+43.7 ps setup at SS, +3.9 ps hold); top: +1.9 ps placed on the final lane's views, -17.3 ps and -12.8 ps hold after its tree, -189.2 ps on its global route estimate | runs `lane_12`, `lane_15`, `top_13` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane: +2.8 ps placed at 0.940 ns (run `lane_12`), -2.3 ps after the tree, -88.5 ps on the global route estimate, -175.7 ps on the routed lane's extraction, +3.7 ps after the ECO stage (1,832 threshold swaps, 65 slew and 25 hold buffers, 188 nets routed again); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+43.7 ps setup at SS, +3.9 ps hold); top: +1.9 ps placed on the final lane's views, -17.3 ps and -12.8 ps hold after its tree, -19.2 ps (TNS -621.5 ps) and -31.7 ps hold on its global route estimate with M7 open over the lanes (-189.2 ps with M7 closed, run `top_13`) | runs `lane_12`, `lane_15`, `top_13`, `top_15` |
 | core_clk, ECO | 0.943 ns | the ECO round is not started; the routed lane meets 0.943 ns at SS by +6.7 ps before any ECO (`make period-slack`, port budgets scaled to the period) | runs `lane_14`, `lane_15`, `runs/lane_14_period_943.txt` |
 | ctl_clk | 5 ns | the lane has none; the top is not routed (after its tree: 93 registers, skew 6.7 ps) | run `top_13` |
 | Lane utilization | 48% | 47.8% placed, 54.5% after the tree, 54.6% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | runs `lane_12`, `lane_15` |
@@ -94,6 +95,16 @@ Found and fixed in this pass:
   183.0 ps at SS, and the port registers within 30.0 ps of their mean; run
   `top_11` read -184.5 ps and -125.0 ps with 4,449 hold buffers, 830.4 to
   1,148.9 ps and 318.5 ps.
+- The top's long nets into the lanes' pins (`runs/top_15_m7_over_lanes.rst`):
+  the global router took M7, the top layer of its range, as closed over every
+  lane, because the lanes obstruct M6 beneath it, so each net between lane
+  rows went round the lanes (554 um of M6 and 246 um of M7 for 247 um of
+  height into lane 0's `cfg_source[3]`, -189.2 ps in run `top_13`). The
+  global router now has M8 in its range at no capacity and the detailed
+  router stops at M7; on the same tree the estimate reads -19.2 ps (TNS
+  -621.5 ps) at 0.940 ns, with no `cfg_` or `core_rst_n` pin among the 40
+  worst paths. The ECO stage is now shared by both levels
+  (`flow/common/eco.tcl`, `make top-eco`).
 - The lane's hold miss at FF: the ECO stage's second pass now repairs hold,
   slew and load on the extracted wires of the first pass's route (run
   `lane_15`: +3.9 ps against -6.1 ps, `runs/lane_15_eco.rst`).
@@ -101,9 +112,10 @@ Found and fixed in this pass:
 Open, each listed with its figure in `signoff/pending`:
 
 - Lane slew on 47 pins at SS (run `lane_15`; 52 in run `lane_14`). The worst
-  are clock gate test enables on `test_mode` (0.484 ns on
-  `u_unpack/_24027_/SE`), which the ECO's slew repair leaves; why was not
-  checked. Port skew 58.2 ps on 120 of 782 port registers and clock slew
+  are clock gate test enables (0.484 ns on `u_unpack/_24027_/SE`, one
+  BUFx16f driving 32 of them through 81.5 fF of extracted wire); the slew
+  reads the same with `test_mode` held and free, so the flow's case analysis
+  is not the reason the ECO's slew repair leaves it; the reason was not read. Port skew 58.2 ps on 120 of 782 port registers and clock slew
   79.7 ps at TT on 67 pins in `u_decode`.
 - Lane IR drop (5.69%, 1.5% allowed): the source SRAMs draw their supply
   through M5 only; the lane's standard-cell utilization (54.6%) is over
@@ -112,24 +124,14 @@ Open, each listed with its figure in `signoff/pending`:
   bench run `testmode`, which drives traffic in test mode, fails on the
   final netlist while it passes on the synthesized one. Which behaviour the
   specification holds is open.
-- The top's detailed route. Run `top_11`'s route ended its first pass with
-  26,006 violations after 2 h 10 min on 12 threads and was stopped in its
-  second (`runs/top_11_routing.rst`): its hold buffers had filled the east
-  strip's collect block to 75%, and its tree left -184.5 ps and -125.0 ps.
-  Run `top_13` is placed, clocked and globally routed without overflow on the
-  frozen RTL (`runs/top_13_tree.rst`), but on its global route estimate it
-  reads -189.2 ps (TNS -6,156.7 ps): each column copy of the source and target
-  configuration (`u_ingress.west_source` and the others) drives four lanes'
-  `cfg_` pins through one inverter (128.9 fF, 704 ps of slew), which
-  placement estimates had not seen. The flow's repair after global route
-  stopped on GRT-0183 on that run and is off again, and a copy of the
-  configuration per lane (run `top_14`, reverted) read -207.2 ps on the same
-  pins and -608.1 ps on a reset copy into lane 4, with hold -316.1 ps. The
-  long nets from the top's registers into the lanes' pins are the next
-  problem; their placement, their global route and their repair were not
-  read further. No detailed route of `top_13` or `top_14` has been started.
-  So the top has no routed database, GDS, sign-off run, flat timing or
-  routed picture.
+- The top's detailed route. Run `top_15` (run `top_13`'s tree, global route
+  without overflow with M7 open over the lanes) stood at 17,217 violations at
+  90% of its first detailed route pass after 1 h 03 min on 14 threads and was
+  stopped before the pass ended; where the violations lie was not read. Run
+  `top_11`'s first pass had ended at 26,006 after 2 h 10 min
+  (`runs/top_11_routing.rst`). The top's ECO stage has not run; the global
+  route estimate leaves -31.7 ps of hold for it. So the top has no routed
+  database, GDS, sign-off run, flat timing or routed picture.
 - The 1.06 GHz ECO and its configuration; flat timing across the hierarchy
   (`scripts/flat_timing.py` waits for both routed levels, and fails in shift
   mode, where OpenSTA leaves the registers behind clock gates untimed).

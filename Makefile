@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 SIGNOFF_OUT := build/signoff-runs
 
+include flow/common/eco.mk
 include flow/dcc_lane/flow.mk
 include flow/dcc_top/flow.mk
 

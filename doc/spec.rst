@@ -552,8 +552,9 @@ M4.
   window, which reads both SRAMs and the input beat; it is sized for the
   window's cells at 60% density over the core height (46.6 um for
   1,775 um2). M6 over the pair carries the western SRAM's read data and the
-  beat east and has no straps there; the SRAMs take their supply by M5 from
-  straps beyond them. The band below each SRAM is held to 40% logic for the
+  beat east, so only every third M6 strap pair runs over it (16.2 um apart);
+  the SRAMs take their supply from those and by M5 from the straps south of
+  them. The band below each SRAM is held to 40% logic for the
   wires that cross the pair, and the band below the gap is open to the
   window.
 - The tile buffer regfiles (8.36 x 28 um) stand where the decode logic

@@ -14,7 +14,7 @@
 # when the level has one, gives its detailed route settings.
 #
 # ECO_PERIOD_PS, when set, times the ECO at another period than the flow's,
-# with the port budgets taken at that period too.
+# with the port budgets taken at ECO_BUDGET_PERIOD_PS, or at that period.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set block [ord::get_db_block]
@@ -22,6 +22,9 @@ set block [ord::get_db_block]
 if { [info exists ::env(ECO_PERIOD_PS)] && $::env(ECO_PERIOD_PS) != "" } {
   set ::env(PERIOD) $::env(ECO_PERIOD_PS)
   set ::env(BUDGET_PERIOD) $::env(ECO_PERIOD_PS)
+  if { [env_var_exists_and_non_empty ECO_BUDGET_PERIOD_PS] } {
+    set ::env(BUDGET_PERIOD) $::env(ECO_BUDGET_PERIOD_PS)
+  }
   set ::clock_tree_built 1
   source $::env(ECO_SDC)
 }
@@ -247,6 +250,121 @@ if { $::env(ECO_DESIGN) } {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
+
+# Chain buffers along the nets that repair leaves over the slew limit
+# The resizer buffers a net on its Steiner estimate, which for a net spread
+# over a few hundred microns reads far less wire than the router laid: run
+# lane_15 signed off with 0.484 ns of slew on 32 clock gate test enables that
+# one BUFx16f drove through 81.5 fF of extracted wire over 185 um, and in run
+# lane_16 a second repair with a wire length limit left 15 of 21 such nets.
+# The loads of each such net are taken in groups of ECO_SLEW_GROUP by their
+# distance from the driver, and a buffer at each group's centre drives the
+# group and the next buffer out. A net with one group gets its buffer half
+# way between the driver and the loads.
+proc eco_slew_nets { } {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -max_count 100000
+  }
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if { [string first (VIOLATED) $line] < 0 } {
+      continue
+    }
+    if { ![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew] } {
+      utl::error FLW 932 "ECO: cannot read the slew check line '$line'"
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    if { ![dict exists $nets [$net getName]] } {
+      puts "ECO: $pin at $slew ps"
+    }
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+proc eco_iterm_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc eco_chain_net { net group_size buffer_cell } {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [eco_iterm_xy $iterm]
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads [concat [list [$iterm getInst] [$iterm getMTerm]] [eco_iterm_xy $iterm]]
+    }
+  }
+  if { $driver eq "" } {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    return 0
+  }
+  lassign $driver driver_x driver_y
+
+  # Order the loads by distance from the driver
+  set ordered {}
+  foreach load $loads {
+    lassign $load inst mterm x y
+    lappend ordered [list [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $inst $mterm $x $y]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set groups {}
+  for { set start 0 } { $start < [llength $ordered] } { incr start $group_size } {
+    lappend groups [lrange $ordered $start [expr { $start + $group_size - 1 }]]
+  }
+
+  # Insert from the farthest group inwards
+  set next ""
+  set added 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  for { set index [expr { [llength $groups] - 1 }] } { $index >= 0 } { incr index -1 } {
+    set group [lindex $groups $index]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load distance inst mterm x y
+      lappend pins [get_pins [$inst getName]/[$mterm getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr { $sum_x / double([llength $group]) }]
+    set y [expr { $sum_y / double([llength $group]) }]
+    if { [llength $groups] == 1 } {
+      set x [expr { ($x + $driver_x) / 2.0 }]
+      set y [expr { ($y + $driver_y) / 2.0 }]
+    }
+    if { $next ne "" } {
+      lappend pins $next
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name eco_slew \
+      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]]]
+    set next [get_pins [get_full_name $buffer]/A]
+    incr added
+  }
+  return $added
+}
+
+if { $::env(ECO_DESIGN) } {
+  set slow_nets [eco_slew_nets]
+  puts "ECO: [dict size $slow_nets] nets over the slew limit after repair"
+  set chained 0
+  dict for {name net} $slow_nets {
+    incr chained [eco_chain_net $net $::env(ECO_SLEW_GROUP) $::env(ECO_SLEW_BUFFER)]
+  }
+  puts "ECO: $chained buffers chained on [dict size $slow_nets] nets"
+  puts "ECO: [dict size [eco_slew_nets]] nets over the slew limit after chaining"
+}
 if { $::env(ECO_HOLD) } {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   repair_timing_helper -hold
@@ -314,11 +432,50 @@ if { [llength $changed] > 0 } {
       }
     }
   }
+
+  # Take up the nets on which an earlier try of this pass stopped
+  # The router can stop on a pin of an untouched net that it finds without
+  # an access point (DRT-1231): run lane_16's first pass stopped so at
+  # u_decode/array[181]'s SE pin 4 minutes into its route, and a second
+  # route in the same session, with that net taken up, ended with 2,052
+  # violations that 30 passes did not reduce. So the pass writes the net to
+  # a take-up list and stops, and its next try, in a session of its own,
+  # takes that net up with the rest (flow/common/eco.mk).
+  set take_up $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_take_up.txt
+  if { [file exists $take_up] } {
+    set stream [open $take_up]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        utl::error FLW 934 "ECO: no net $name to take up"
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    close $stream
+  }
   puts "ECO: wires of $rerouted nets taken up"
   global_route -end_incremental
   eco_route_settings
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  # Route; the capture returns an error's message rather than raising it
+  set message [with_output_to_variable route_log {
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }]
+  puts $route_log
+  if { [regexp {\[ERROR [A-Z]+-[0-9]+\]} $route_log] } {
+    if { [regexp {Pin (\S+) does not have access point} $route_log -> pin] } {
+      set net [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]] getNet]
+      set stream [open $take_up a]
+      puts $stream [$net getName]
+      close $stream
+      puts "ECO: route stopped at $pin; net [$net getName] goes to $take_up"
+    }
+    utl::error FLW 935 "ECO: detailed route failed: $message"
+  }
 }
 
 # Fill the rows and connect the supplies

@@ -1,8 +1,8 @@
 # Extraction of a routed level for the timing ECO
 #
 # Writes the parasitics of ECO_INPUT that the ECO times against (ECO_SPEF),
-# in a session of its own that writes no database. OpenRCX encodes the routed wires again as it
-# extracts them and drops their patches (the RECT shapes that detailed route
+# in a session of its own that writes no database. OpenRCX encodes the
+# routed wires again as it extracts them and drops their patches (the RECT shapes that detailed route
 # adds for minimum area and via enclosure): on run lane_13's routed database
 # the DEF written after extract_parasitics held 719 RECT shapes against
 # 98,164 before it. Run lane_13's ECO wrote its database after extraction,

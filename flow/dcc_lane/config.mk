@@ -73,9 +73,13 @@ export HOLD_SLACK_MARGIN = 5
 # In run 10 a leaf net of 16 beat registers spread over 42 um of the west gap,
 # driven from the far side of the western SRAM; on the global route estimate
 # its wire took 73 ps and 221 ps of slew, and the beat registers were clocked
-# 138 ps after the window registers they feed.
-export CTS_CLUSTER_DIAMETER = 20
-export CTS_CLUSTER_SIZE = 16
+# 138 ps after the window registers they feed. Leaves of 16 registers still
+# ran their clock pins up to 84 ps of slew at SS on the routed lane (run
+# lane_16, against 60 ps allowed at TT): a BUFx24 drove 16 staging registers
+# in u_decode through 19.9 fF of extracted wire and vias. Leaves now hold at
+# most 10 registers within 15 um.
+export CTS_CLUSTER_DIAMETER = 15
+export CTS_CLUSTER_SIZE = 10
 
 # Global route
 export MAX_ROUTING_LAYER = M6
@@ -111,14 +115,18 @@ export ECO_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route.tcl
 # slew is over 80 ps, about twice that of a well-driven net here, are upsized.
 export ECO_SLVT_LIMIT = 20
 export ECO_UPSIZE_SLEW = 80
+# Nets still over the slew limit after repair get a chain of buffers, one
+# for every 8 loads.
+export ECO_SLEW_GROUP = 8
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
 # First pass: three swap rounds, then one upsizing round if paths still
 # fail; then slew and load repair, and hold repair, with only new and resized
-# cells' nets routed again. In run lane_13 three swap rounds took the lane from -111.5 ps
-# to +0.4 ps at 0.940 ns on its extracted wires. Its earlier tries had
-# written the database after extracting it, which took the patches off every
-# routed wire: the detailed route after 3 upsized cells and 24 hold buffers
-# then found 1,547,588 violations in its first pass, and the swaps alone
-# failed the kit's DRC deck (flow/common/eco_extract.tcl).
+# cells' nets routed again. In run lane_13 three swap rounds took the lane
+# from -111.5 ps to +0.4 ps at 0.940 ns on its extracted wires. Its earlier
+# tries had written the database after extracting it, which took the patches
+# off every routed wire: the detailed route after 3 upsized cells and 24 hold
+# buffers then found 1,547,588 violations in its first pass, and the swaps
+# alone failed the kit's DRC deck (flow/common/eco_extract.tcl).
 export ECO_ROUNDS = vt vt vt size
 export ECO_DESIGN = 1
 export ECO_HOLD = 1
@@ -131,6 +139,13 @@ export ECO_HOLD = 1
 export ECO_FINAL_ROUNDS = vt vt vt
 export ECO_FINAL_DESIGN = 1
 export ECO_FINAL_HOLD = 1
+# The 1.06 GHz revision times its ECO 10 ps under the revision's 943 ps, as
+# the base revision is placed 40 ps under its own, with the port budgets at
+# 943 ps.
+ifeq ($(FLOW_VARIANT),1g06)
+export ECO_PERIOD_PS = 933
+export ECO_BUDGET_PERIOD_PS = 943
+endif
 
 # Reports
 export SKIP_REPORT_METRICS = 1

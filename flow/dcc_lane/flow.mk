@@ -36,10 +36,12 @@ LANE_GRT_INPUTS := $(LANE_STAMPS)/cts.sum \
   $(addprefix $(LANE_DIR)/,global_route.tcl global_route_report.tcl stage_report.tcl)
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/grt.sum
 LANE_ECO_INPUTS := $(LANE_STAMPS)/route.sum $(addprefix $(LANE_DIR)/,global_route.tcl) \
-  $(addprefix $(LANE_ROOT)/flow/common/,eco_extract.tcl eco.tcl)
+  $(addprefix $(LANE_ROOT)/flow/common/,eco_extract.tcl eco.tcl eco.mk)
 LANE_FINAL_INPUTS := $(LANE_STAMPS)/eco.sum
+LANE_1G06_INPUTS := $(LANE_STAMPS)/final.sum \
+  $(addprefix $(LANE_ROOT)/flow/common/,eco_extract.tcl eco.tcl eco.mk)
 
-.PHONY: synth floorplan place cts grt route eco final lane-clean lane-force
+.PHONY: synth floorplan place cts grt route eco final lane-1g06 lane-clean lane-force
 synth: $(LANE_STAMPS)/synth.done
 floorplan: $(LANE_STAMPS)/floorplan.done
 place: $(LANE_STAMPS)/place.done
@@ -48,6 +50,7 @@ grt: $(LANE_STAMPS)/grt.done
 route: $(LANE_STAMPS)/route.done
 eco: $(LANE_STAMPS)/eco.done
 final: $(LANE_STAMPS)/final.done
+lane-1g06: $(LANE_STAMPS)/1g06.done
 
 # Print the shared sections of config.mk and those of one stage
 # A section starts with a label after a blank line.
@@ -76,6 +79,7 @@ $(eval $(call lane_stage_sum,grt,$(LANE_GRT_INPUTS),$(LANE_STAMPS)/cts.done,Glob
 $(eval $(call lane_stage_sum,route,$(LANE_ROUTE_INPUTS),$(LANE_STAMPS)/grt.done,Detailed route))
 $(eval $(call lane_stage_sum,eco,$(LANE_ECO_INPUTS),$(LANE_STAMPS)/route.done,ECO))
 $(eval $(call lane_stage_sum,final,$(LANE_FINAL_INPUTS),$(LANE_STAMPS)/eco.done,Finish))
+$(eval $(call lane_stage_sum,1g06,$(LANE_1G06_INPUTS),$(LANE_STAMPS)/final.done,ECO))
 
 # Synthesis
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.sum
@@ -112,27 +116,29 @@ $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.sum
 	$(ORFS_LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
-# Timing ECO on the routed database
-# It writes 6_1_fill.odb in place of the platform's fill step, which has no
-# metal fill here and would copy 5_route.odb unchanged. The wires are
-# extracted in a session of its own, which writes no database.
-# The first pass takes every repair of the ECO section of config.mk and
-# routes the nets it changes; the second swaps thresholds and repairs again on
-# the first pass's route, since the first pass's buffers and new wires move
-# setup and hold slack again.
-LANE_ECO_PASS1 = ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_SPEF=5_4_eco_before.spef
-LANE_ECO_PASS2 = ECO_INPUT=5_4_eco ECO_OUTPUT=6_1_fill ECO_SPEF=5_5_eco_before.spef \
-  ECO_DESIGN='$$(ECO_FINAL_DESIGN)' ECO_HOLD='$$(ECO_FINAL_HOLD)' ECO_ROUNDS='$$(ECO_FINAL_ROUNDS)'
+# Timing ECO on the routed database (flow/common/eco.mk)
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.sum
-	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(ORFS_LANE) $(LANE_ECO_PASS1) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
-	$(ORFS_LANE) $(LANE_ECO_PASS2) RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	$(call eco_passes,$(ORFS_LANE),5_route,$(LANE_RESULTS))
 	@touch $@
 
 # Final report and GDS
 $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.sum
 	$(ORFS_LANE) do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+# 1.06 GHz revision
+# A timing ECO on the base revision's final database, in a flow variant of
+# its own, with the period and port budgets of the ECO section of config.mk.
+# Pins, outline and the clock tree stay as in the base revision
+# (signoff/dcc_lane_1g06.toml).
+LANE_1G06_RESULTS := $(LANE_WORK)/results/asap7/dcc_lane/1g06
+ORFS_LANE_1G06 = $(ORFS_LANE) FLOW_VARIANT=1g06
+$(LANE_STAMPS)/1g06.done: $(LANE_STAMPS)/1g06.sum
+	mkdir -p $(LANE_1G06_RESULTS)
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_1G06_RESULTS)/6_base.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_1G06_RESULTS)/6_base.sdc
+	$(call eco_passes,$(ORFS_LANE_1G06),6_base,$(LANE_1G06_RESULTS))
+	$(ORFS_LANE_1G06) do-6_final.sdc do-6_report do-gds
 	@touch $@
 
 lane-clean:

@@ -1,3 +1,5 @@
 # Release M6 over the source pair
-odb::dbObstruction_destroy $::lane_strap_keepout
+foreach keepout $::lane_strap_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 puts "Power grid: M6 over the source pair released for signals"

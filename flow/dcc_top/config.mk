@@ -71,7 +71,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.45
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
-# Repeaters that repair puts over a lane move to the channel rows, up to 31 um away.
+# Repeaters that repair puts over a lane move to the channel rows, up to
+# 31 um away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 150}
 export TNS_END_PERCENT = 100
 # Keep the placer's buffering virtual
@@ -130,6 +131,10 @@ export ECO_SDC = $(TOP_SDC)
 export ECO_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export ECO_SLVT_LIMIT = 20
 export ECO_UPSIZE_SLEW = 80
+# Nets still over the slew limit after repair get a chain of buffers, one
+# for every 8 loads.
+export ECO_SLEW_GROUP = 8
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
 export ECO_ROUNDS = vt vt vt size
 export ECO_DESIGN = 1
 export ECO_HOLD = 1

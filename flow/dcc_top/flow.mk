@@ -50,19 +50,9 @@ top-grt:
 top-route:
 	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed top
-# As in the lane (flow/dcc_lane/flow.mk): wires extracted in a session of
-# their own, a first pass with every repair, and a second on the first pass's
-# route, which writes 6_1_fill.odb in place of the platform's fill step.
-TOP_ECO = $(TOP_ROOT)/flow/common
-TOP_ECO_PASS1 = ECO_INPUT=5_route ECO_OUTPUT=5_4_eco ECO_SPEF=5_4_eco_before.spef
-TOP_ECO_PASS2 = ECO_INPUT=5_4_eco ECO_OUTPUT=6_1_fill ECO_SPEF=5_5_eco_before.spef \
-  ECO_DESIGN='$$(ECO_FINAL_DESIGN)' ECO_HOLD='$$(ECO_FINAL_HOLD)' ECO_ROUNDS='$$(ECO_FINAL_ROUNDS)'
+# Timing ECO on the routed top (flow/common/eco.mk)
 top-eco:
-	$(ORFS_TOP) $(TOP_ECO_PASS1) RUN_SCRIPT=$(TOP_ECO)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(ORFS_TOP) $(TOP_ECO_PASS1) RUN_SCRIPT=$(TOP_ECO)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_TOP) $(TOP_ECO_PASS2) RUN_SCRIPT=$(TOP_ECO)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
-	$(ORFS_TOP) $(TOP_ECO_PASS2) RUN_SCRIPT=$(TOP_ECO)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	$(call eco_passes,$(ORFS_TOP),5_route,$(TOP_RESULTS))
 
 # Final report and GDS, on the ECO's 6_1_fill.odb
 top-final:

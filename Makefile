@@ -60,12 +60,12 @@ check: place
 # Whole build and sign-off, outside CI
 # Rebuilds both levels to GDS from the checkout, runs the sign-off command on
 # each and the project's own checks. It takes hours on 15 cores.
-.PHONY: signoff lane-signoff lane-final-views top-build top-signoff flat-timing period-slack
+.PHONY: signoff lane-signoff lane-1g06-signoff lane-final-views top-build top-signoff flat-timing period-slack
 
 # Each level's sign-off status is kept so that the project's checks still run
 # after a failing sign-off, and the target fails at the end.
-signoff: lane-signoff top-signoff flat-timing period-slack
-	@for level in lane top; do \
+signoff: lane-signoff lane-1g06-signoff top-signoff flat-timing period-slack
+	@for level in lane lane-1g06 top; do \
 	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || { echo "$$level: sign-off did not pass"; exit 1; }; \
 	done
 
@@ -77,6 +77,17 @@ lane-signoff: final
 	python3 scripts/clock_report.py $(LANE_RESULTS)/6_final.odb --level dcc_lane --corner fast
 	python3 scripts/scan_shift.py --odb $(LANE_RESULTS)/6_final.odb --top dcc_lane --chains 4
 	scripts/reset_xcheck.sh
+
+# The lane's 1.06 GHz revision
+# The change counts are also run on the placed lane against the final one,
+# which differ by far more than an ECO may change, so that they are seen to
+# fail.
+lane-1g06-signoff: lane-1g06
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/dcc_lane_1g06.toml --out $(SIGNOFF_OUT)/lane-1g06; echo $$? > $(SIGNOFF_OUT)/lane-1g06.status
+	python3 scripts/eco_changes.py $(LANE_RESULTS)/6_final.odb $(LANE_1G06_RESULTS)/6_final.odb
+	! python3 scripts/eco_changes.py $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/6_final.odb > $(SIGNOFF_OUT)/eco_changes_bad.log
+	@echo "eco_changes.py fails on the placed lane against the final one, as it must"
 
 # Views of the routed lane, for the top
 lane-final-views: final

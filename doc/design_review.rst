@@ -98,8 +98,9 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        stack in the lane's height, and 512 data wires must cross one of them.
      - serious
      - Both R0 in a row; a buffer gap before the western one; a 10 um gap
-       behind it for the eastern one's pins and the unpack window; no M6
-       straps over the pair.
+       behind it for the eastern one's pins and the unpack window; only
+       every third M6 strap pair over the pair (none before run
+       ``lane_17``, which left the eastern SRAM at 5.69% of drop).
      - the lane's floorplan and global route; runs ``lane_03`` (overflow
        across the pair, which set a taller outline), ``lane_08`` (the window
        between the SRAMs, P1), ``lane_10`` (no overflow; its congestion
@@ -107,7 +108,8 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        tile regfiles staggered, after run 10's detailed route stalled over
        them; congestion map of the whole lane in ``runs/``), ``lane_12``
        (congestion maps of the stock and the resistance-aware global route),
-       ``lane_13``, ``lane_14`` and ``lane_15`` (routed pictures)
+       ``lane_13``, ``lane_14``, ``lane_15`` and ``lane_17`` (routed
+       pictures)
    * - R9
      - A 4-beat tile is written in cycles 3 to 6 of the single-port source
        buffer, so the first read returns in cycle 8, and shipping, collect and

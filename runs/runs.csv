@@ -78,3 +78,13 @@ top_14,2acc943,dcc_top,cts,-78.9,-707.2,-16.6,,,,,22 hold buffers (RSZ-0064: hol
 top_14,2acc943,dcc_top,grt,-608.1,-16326.3,-316.1,0,,,,no overflow in 32 min on 6 threads; 1485074 um; on the global route estimate a reset copy into lane 4's core_rst_n -608.1 ps and the lane copies into cfg_ pins up to -207.2 ps; RTL change reverted
 top_15,98288b5,dcc_top,grt,-19.2,-621.5,-31.7,0,,,,top_13's tree database; global route with M8 at no capacity so that M7 over the lanes stays open (M7 resources 2586889 to 4287508); 1439250 um in 16 min 31 s on 14 threads; estimate at 940 ps read in a session of its own on the same settings
 top_15,98288b5,dcc_top,route,,,,,17217,,,first detailed route pass at 90% after 1 h 03 min on 14 threads (23.7 GB); stopped before the pass ended
+lane_16,37c832b,dcc_lane,place,2.8,0.0,-6.5,,,6558,43891,rebuild of the lane from the checkout on a new machine; placement and tree figures equal to runs lane_12 and lane_14 (utilization 47.8%)
+lane_16,37c832b,dcc_lane,cts,-2.3,-2.3,4.2,,,,,53 buffers in 19 nets after scan reordering; 23 hold buffers
+lane_16,37c832b,dcc_lane,grt,-67.3,-2755.0,-10.0,0,,7477,47840,609349 um (run lane_14: 607967 um and -88.5 ps)
+lane_16,37c832b,dcc_lane,route,,,,0,0,,,12 passes in 46 min on 8 threads; clock pins up to 84.2 ps of slew at SS on its extracted wires (u_decode staging leaf of 16 registers)
+lane_16,0a770d5,dcc_lane,eco,,,,,2052,,,ECO trials on this route stopped on DRT-1231 at u_decode/array[181] SE; a second route in the same session ended at 2052 violations; not used further
+lane_17,0a770d5,dcc_lane,place,5.1,0.0,-6.9,,,6555,43831,every third M6 strap pair over the source SRAMs; OpenROAD drop estimate 0.91% against 10.07% for lane_16
+lane_17,0a770d5,dcc_lane,cts,-0.1,-0.1,5.0,,,,,leaves of at most 10 registers within 15 um; 1527 hold buffers
+lane_17,0a770d5,dcc_lane,grt,-127.8,-6074.7,-8.0,0,,7445,47550,606867 um
+lane_17,0a770d5,dcc_lane,route,,,,0,0,,,8 passes in 46 min 33 s on 8 threads; 0 antenna violations
+lane_17,0a770d5,dcc_lane,eco,2.1,0.0,5.6,,0,,,own extraction at 940 ps: -210.2 ps before; 2100 threshold swaps; 26 buffers chained on 20 nets over the slew limit; first pass retried once after DRT-1231 (net10229 taken up)

@@ -1,14 +1,14 @@
 name,figure,value
 dcc_lane,bench_tile_cycles,4
-dcc_lane,cell_area_um2,7407.69
+dcc_lane,cell_area_um2,7376.53
 dcc_lane,core_area_um2,17868.5
 dcc_lane,die_area_um2,18225.1
 dcc_lane,excepted_endpoints,0
 dcc_lane,exceptions,4
-dcc_lane,hold_slack_ns,0.003863
+dcc_lane,hold_slack_ns,0.005584
 dcc_lane,period_ns,0.98
-dcc_lane,power_mw,49.1929
-dcc_lane,setup_slack_ns,0.043668
+dcc_lane,power_mw,49.1038
+dcc_lane,setup_slack_ns,0.042061
 dcc_lane,synth_cells,42289
 dcc_lane,timed_endpoints,33662
-dcc_lane,wire_length_um,513915
+dcc_lane,wire_length_um,512500

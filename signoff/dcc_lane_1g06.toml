@@ -24,6 +24,10 @@ name = "shift"
 sdc = ["constraints/dcc_lane.sdc"]
 vars = { DCC_MODE = "shift" }
 
+# Workload at the revision's period
+[power]
+workload = "test=workload +period_ns=0.943"
+
 # ECO results
 [files]
 synth = "build/flow/dcc_lane/results/asap7/dcc_lane/base/1_2_yosys.v"

@@ -138,7 +138,8 @@ $(LANE_STAMPS)/1g06.done: $(LANE_STAMPS)/1g06.sum
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_1G06_RESULTS)/6_base.odb
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_1G06_RESULTS)/6_base.sdc
 	$(call eco_passes,$(ORFS_LANE_1G06),6_base,$(LANE_1G06_RESULTS))
-	$(ORFS_LANE_1G06) do-6_final.sdc do-6_report do-gds
+	cp $(LANE_1G06_RESULTS)/6_1_fill.sdc $(LANE_1G06_RESULTS)/6_final.sdc
+	$(ORFS_LANE_1G06) do-6_report do-gds
 	@touch $@
 
 lane-clean:

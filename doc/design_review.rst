@@ -81,7 +81,11 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        (``scripts/clock_report.py``); at 0.943 ns, with the port budgets
        scaled to it, the same lane meets setup at SS by +6.7 ps, since no
        endpoint has under 37 ps at 0.980 ns (``make period-slack``,
-       ``runs/lane_14_period_943.txt``); the top is not routed
+       ``runs/lane_14_period_943.txt``); run ``lane_17`` meets 0.980 ns in
+       sign-off by +42.1 ps after 2,100 swaps, and its 1.06 GHz revision
+       meets 0.943 ns by +10.2 ps after 111 more (0.23% of the
+       instances, SLVT 5.8%, ``signoff/dcc_lane_1g06.toml``); the top is not
+       routed
    * - R7
      - With permuted reads, a change from 1 to 8 samples reads positions 0 to
        6 only after element 56 is written, and 2 reads a cycle then take 28
@@ -135,7 +139,8 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        the final lane of run ``lane_11``, which it fails against 48 +/- 3%;
        the tree and 650 hold buffers make the difference; 54.4% on the final
        lane of run ``lane_13``, with 86 hold buffers; 54.6% on the final lanes
-       of runs ``lane_14`` and ``lane_15``
+       of runs ``lane_14`` and ``lane_15``; 54.3% on the final lane of run
+       ``lane_17``
    * - m3
      - If the top clocks lane pins like its own registers, the broadcast
        endpoints run late by the lane's insertion delay.

@@ -137,6 +137,14 @@ ports and chains. It fails, as it must, on the settings of
 M7``). On that final database it passes every item but utilization (54.6%
 against 48 +/- 3%).
 
+``scripts/eco_changes.py`` compares a level's database before and after an
+ECO round and counts the instances added, removed, swapped in threshold,
+resized and moved. It fails when more than 4% of the instances changed or
+the SLVT share is over 28%. On the lane's 1.06 GHz revision of run
+``lane_17`` it counts 111 threshold swaps (0.23%), and it fails, as it must,
+on the placed lane against the final one (33.82%), which
+``make lane-1g06-signoff`` runs as well.
+
 ``scripts/clock_report.py`` reads one level's database after the clock tree
 at one corner and prints the insertion delay and skew of every clock, the
 macro clock pins against the register median and the spread of the port

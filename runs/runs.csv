@@ -88,3 +88,5 @@ lane_17,0a770d5,dcc_lane,cts,-0.1,-0.1,5.0,,,,,leaves of at most 10 registers wi
 lane_17,0a770d5,dcc_lane,grt,-127.8,-6074.7,-8.0,0,,7445,47550,606867 um
 lane_17,0a770d5,dcc_lane,route,,,,0,0,,,8 passes in 46 min 33 s on 8 threads; 0 antenna violations
 lane_17,0a770d5,dcc_lane,eco,2.1,0.0,5.6,,0,,,own extraction at 940 ps: -210.2 ps before; 2100 threshold swaps; 26 buffers chained on 20 nets over the slew limit; first pass retried once after DRT-1231 (net10229 taken up)
+lane_17,0a770d5,dcc_lane,final,42.1,,5.6,,0,7377,,whole sign-off at 0.980 ns: SIGNOFF OPEN with 25 pass (IR drop and slew pass); open: port skew 57.0 ps and clock slew 79.9 ps at TT on 35 pins and gate-level run testmode; power 49.1 mW; utilization 54.3%; SLVT 5.7%; scan shift and reset checks pass
+lane_17,c7c6f93,dcc_lane,eco_1g06,10.2,,5.6,,0,7377,,1.06 GHz revision: ECO at 933 ps with port budgets at 943 ps (-4.9 ps before; 111 threshold swaps or 0.23% of instances; SLVT 5.8%); whole sign-off at 0.943 ns SIGNOFF OPEN with 27 pass incl. frozen; open: clocks and gate-level run testmode as in the base; power 50.6 mW

@@ -7,32 +7,34 @@ under another block size (64 or 128 bytes), MSAA sample count (1, 2, 4, 8) or
 top level, `dcc_top`, holds eight hardened lanes, `dcc_lane`, each with six
 SRAMs, and takes one 256-byte tile every 4 cycles at 1.02 GHz.
 
-![Lane after detailed route](runs/lane_15_routed.png)
+![Lane after detailed route](runs/lane_17_routed.png)
 
-The picture is the final lane of run `lane_15`, drawn by
+The picture is the final lane of run `lane_17`, drawn by
 `scripts/layout_picture.tcl`: the two source SRAMs at the west end, the tile
 regfiles staggered in the middle and the output regfiles at the east end;
 most long wires run on M6.
 
 **Status: not signed off.** The specification, the RTL at full size, its
 testbench and the constraints are in place, and the RTL is frozen at commit
-`075be6c` (below). The lane is routed without a router violation (run
-`lane_14`'s route, flow of commit `49892bb`), repaired on its extracted wires
-by the two-pass ECO stage of commit `1bbd2bb` (run `lane_15`), streamed to
-GDS and had a whole sign-off run that ends `SIGNOFF OPEN`
-(`runs/lane_15_signoff.txt`): 23 items pass, among them equivalence to the
-RTL, the DRC deck, GDS trace, rule check and power; setup and hold are met at
-every corner at 0.980 ns (+43.7 ps setup at SS, +3.9 ps hold); slew on 47
-pins, port skew 58.2 ps and clock slew 79.7 ps, IR drop 5.7% and the
-gate-level bench run `testmode` stay open, each listed in `signoff/pending`. At 0.943 ns the routed lane meets setup at SS by
-+6.7 ps before any ECO. The top is placed and clocked on the frozen RTL (run
-`top_13`: +1.9 ps placed, -17.3 ps and -12.8 ps hold after its tree, against
--184.5 ps and -125.0 ps in run `top_11`) and globally routed without overflow
-with M7 open over the lanes (run `top_15`: -19.2 ps at 0.940 ns on the
-global route estimate), but it has no finished detailed route, GDS or
-sign-off run: run `top_15`'s detailed route was stopped in its first pass. The 1.06 GHz ECO and flat timing are
-open. Bench figures come from commit `075be6c`; flow figures name their run
-in `runs/`, whose table gives the commit of each.
+`075be6c` (below). The lane was built again from the checkout on a new
+machine with the flow of commit `0a770d5` (run `lane_17`): routed without a
+router violation, repaired on its extracted wires by the two-pass ECO stage,
+streamed to GDS, and signed off to `SIGNOFF OPEN` with 25 items passing
+(`runs/lane_17_signoff.txt`), among them equivalence to the RTL, the DRC
+deck, GDS trace, rule check, power, static drop and slew; setup and hold are
+met at every corner at 0.980 ns (+42.1 ps setup at SS, +5.6 ps hold). Port
+skew (57.0 ps), clock pin slew at TT (79.9 ps) and the gate-level bench run
+`testmode` stay open, each listed in `signoff/pending`. The lane's 1.06 GHz
+revision is a timing ECO on that database (`make lane-1g06`, 111 threshold
+swaps, 0.23% of the instances) and ends its own sign-off `SIGNOFF OPEN` with
+27 items passing, among them setup at 0.943 ns (+10.2 ps) and the `[frozen]`
+comparison with the base revision, and the same three items open
+(`runs/lane_17_1g06_signoff.txt`). The top has no finished detailed
+route, GDS or sign-off run: run `top_15`'s detailed route was stopped in its
+first pass, and the machine that held the top's databases was replaced, so
+the top must be built again from the checkout. Flat timing is open. Bench
+figures come from commit `075be6c`; flow figures name their run in `runs/`,
+whose table gives the commit of each.
 
 ## Targets and results
 
@@ -43,16 +45,16 @@ in `runs/`, whose table gives the commit of each.
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,017 | runs `lane_02`, `top_13` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane: +2.8 ps placed at 0.940 ns (run `lane_12`), -2.3 ps after the tree, -88.5 ps on the global route estimate, -175.7 ps on the routed lane's extraction, +3.7 ps after the ECO stage (1,832 threshold swaps, 65 slew and 25 hold buffers, 188 nets routed again); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+43.7 ps setup at SS, +3.9 ps hold); top: +1.9 ps placed on the final lane's views, -17.3 ps and -12.8 ps hold after its tree, -19.2 ps (TNS -621.5 ps) and -31.7 ps hold on its global route estimate with M7 open over the lanes (-189.2 ps with M7 closed, run `top_13`) | runs `lane_12`, `lane_15`, `top_13`, `top_15` |
-| core_clk, ECO | 0.943 ns | the ECO round is not started; the routed lane meets 0.943 ns at SS by +6.7 ps before any ECO (`make period-slack`, port budgets scaled to the period) | runs `lane_14`, `lane_15`, `runs/lane_14_period_943.txt` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane: +5.1 ps placed at 0.940 ns, -0.1 ps after the tree, -127.8 ps on the global route estimate, -210.2 ps on the routed lane's extraction, +2.1 ps and +5.6 ps hold after the ECO stage (2,100 threshold swaps, 67 slew buffers, 26 buffers chained on 20 nets, 18 hold buffers); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+42.1 ps setup at SS, +5.6 ps hold); top: +1.9 ps placed on the final lane's views, -17.3 ps and -12.8 ps hold after its tree, -19.2 ps (TNS -621.5 ps) and -31.7 ps hold on its global route estimate with M7 open over the lanes (-189.2 ps with M7 closed, run `top_13`) | runs `lane_17`, `top_13`, `top_15` |
+| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -4.9 ps before, +0.2 ps after 111 threshold swaps (0.23% of the instances, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.2 ps setup at SS, +5.6 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top not routed | run `lane_17`, `signoff/dcc_lane_1g06.toml` |
 | ctl_clk | 5 ns | the lane has none; the top is not routed (after its tree: 93 registers, skew 6.7 ps) | run `top_13` |
-| Lane utilization | 48% | 47.8% placed, 54.5% after the tree, 54.6% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | runs `lane_12`, `lane_15` |
+| Lane utilization | 48% | 47.8% placed, 54.2% after global route, 54.3% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | run `lane_17` |
 | Channels | at most 12 um | 12 um in the top's floorplan | `flow/dcc_top/floorplan.py` |
-| SLVT share | at most 28% a level (24% planned) | lane 3.7% after global route, 5.7% after the ECO stage; top 2.1% after its tree | runs `lane_15`, `top_13` |
-| Static IR drop | 1.5% lane, 1.5% top | lane 5.69% (VDD) at the eastern source SRAM, which draws its supply through M5 only | run `lane_15` sign-off |
+| SLVT share | at most 28% a level (24% planned) | lane 3.6% after global route, 5.7% after the ECO stage, 5.8% in the 1.06 GHz revision; top 2.1% after its tree | runs `lane_17`, `top_13` |
+| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top not routed | run `lane_17` sign-off |
 | Coverage | 90% lines and branches | 100%, 100% at both levels | `make bench` (sign-off item coverage) |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 and 16, lane draw 29 and 18 | `signoff --only mutants`, `doc/verification.rst` |
-| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top not routed | run `lane_15` sign-off |
+| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top not routed | run `lane_17` sign-off |
 
 The size is about twice the estimate. The lane holds 7,782 flip-flops (the
 decode array, the two encode banks, the unpack window and the staging), and
@@ -66,9 +68,10 @@ the reference model and its schedule check, the RTL at full size, the
 testbench (twelve runs, coverage and mutants as above), the constraints of
 both modes, the four-state reset check, the scan shift check, the clock tree
 report (`scripts/clock_report.py`), placed timing within 5% at both levels
-(lane +2.8 ps, run `lane_12`; top +1.9 ps, run `top_13`), the lane's detailed
-route (run `lane_14`: 0 router violations in 17 passes) and the lane's setup
-and hold at 0.980 ns in sign-off (run `lane_15`).
+(lane +5.1 ps, run `lane_17`; top +1.9 ps, run `top_13`), the lane's detailed
+route (run `lane_17`: 0 router violations in 8 passes), the lane's setup and
+hold at 0.980 ns in sign-off, its static drop and slew (run `lane_17`), and
+the lane's 1.06 GHz revision's setup at 0.943 ns (+10.2 ps).
 
 RTL freeze is declared at commit `075be6c`. Its last change gave the east
 lane column's broadcast its own copy of the configuration enable
@@ -82,59 +85,62 @@ one copy of the source and target configuration per lane for run `top_13`'s
 pins and -608.1 ps into a lane's `core_rst_n` (`runs/top_14_lane_copies.rst`);
 the RTL is that of `075be6c`.
 
-Found and fixed in this pass:
+Found and fixed in this pass (`runs/lane_17_power_straps.rst`):
 
-- The top's clock tree (`runs/top_12_clock_tree.rst`, `runs/top_13_tree.rst`):
-  the stock H-tree ran over the lanes, where no register stands, reached the
-  strips by long leaf wires and balanced them with chains of delay buffers. It
-  is now built of LVT buffers 100 um apart on compact clusters, with the
-  ungated registers of the west strip, the channel and the east strip split
-  into a tree each, and the lanes are tapped with a branch delay fitted on a
-  first set of branches. After the tree, run `top_13` reads -17.3 ps and
-  -12.8 ps hold with 2,580 hold buffers, insertion 649.0 to 832.0 ps and skew
-  183.0 ps at SS, and the port registers within 30.0 ps of their mean; run
-  `top_11` read -184.5 ps and -125.0 ps with 4,449 hold buffers, 830.4 to
-  1,148.9 ps and 318.5 ps.
-- The top's long nets into the lanes' pins (`runs/top_15_m7_over_lanes.rst`):
-  the global router took M7, the top layer of its range, as closed over every
-  lane, because the lanes obstruct M6 beneath it, so each net between lane
-  rows went round the lanes (554 um of M6 and 246 um of M7 for 247 um of
-  height into lane 0's `cfg_source[3]`, -189.2 ps in run `top_13`). The
-  global router now has M8 in its range at no capacity and the detailed
-  router stops at M7; on the same tree the estimate reads -19.2 ps (TNS
-  -621.5 ps) at 0.940 ns, with no `cfg_` or `core_rst_n` pin among the 40
-  worst paths. The ECO stage is now shared by both levels
-  (`flow/common/eco.tcl`, `make top-eco`).
-- The lane's hold miss at FF: the ECO stage's second pass now repairs hold,
-  slew and load on the extracted wires of the first pass's route (run
-  `lane_15`: +3.9 ps against -6.1 ps, `runs/lane_15_eco.rst`).
+- The lane was built again from the checkout on a new machine. With the
+  flow of commit `37c832b` (run `lane_16`) placement and the tree gave the
+  figures of runs `lane_12` and `lane_14` again (+2.8 ps placed, -2.3 ps
+  after the tree); the global route differed slightly (609,349 um against
+  607,967 um of wire).
+- Static drop: the eastern source SRAM drew its supply by M5 alone from the
+  straps south of the pair and dropped 5.69% in run `lane_15`. Every third
+  M6 strap pair now runs over the pair, and the rest of M6 there stays free
+  for the western SRAM's read data. OpenROAD's own drop estimate on the
+  placed lane went from 10.07% to 0.91%; sign-off's drop check passes, with
+  no overflow in global route and 8 detailed route passes.
+- Slew: the ECO stage chains buffers along nets that repair leaves over the
+  slew limit, which it estimates from the Steiner tree rather than the
+  routed wire (26 buffers on 20 nets); sign-off's slew check passes (47 pins
+  over in run `lane_15`).
+- The ECO's detailed route could stop on DRT-1231 at an untouched scan
+  enable pin, and a second route in the same session stalled at about 2,000
+  violations; the pass now lists that net and tries again in a session of
+  its own (`flow/common/eco.mk`).
+- The 1.06 GHz revision (`make lane-1g06`, `signoff/dcc_lane_1g06.toml`):
+  an ECO on the final lane in a flow variant of its own, with a `[frozen]`
+  table on the base revision's database and its own change counts
+  (`scripts/eco_changes.py`, which is seen to fail on the placed lane
+  against the final one).
+
+Earlier passes fixed the top's clock tree (`runs/top_13_tree.rst`), the
+top's long nets into the lanes' pins by keeping M7 open over the lanes in
+global route (`runs/top_15_m7_over_lanes.rst`) and the lane's hold at FF
+(`runs/lane_15_eco.rst`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Lane slew on 47 pins at SS (run `lane_15`; 52 in run `lane_14`). The worst
-  are clock gate test enables (0.484 ns on `u_unpack/_24027_/SE`, one
-  BUFx16f driving 32 of them through 81.5 fF of extracted wire); the slew
-  reads the same with `test_mode` held and free, so the flow's case analysis
-  is not the reason the ECO's slew repair leaves it; the reason was not read. Port skew 58.2 ps on 120 of 782 port registers and clock slew
-  79.7 ps at TT on 67 pins in `u_decode`.
-- Lane IR drop (5.69%, 1.5% allowed): the source SRAMs draw their supply
-  through M5 only; the lane's standard-cell utilization (54.6%) is over
-  48 +/- 3%.
+- Lane clocks: port skew 57.0 ps on 104 of 782 port registers (49 ps
+  allowed) and clock pin slew 79.9 ps at TT on 35 pins (60 ps allowed). The
+  leaves of at most 10 registers within 15 um took the pins over from 67 to
+  35 but not the worst one (`u_src_buffer/tile_offset[3]`); why that leaf is
+  slow was not read. Both stand in the 1.06 GHz revision too, whose clock
+  tree the ECO keeps.
+- Lane utilization: 54.3% on the final lane against 48 +/- 3%.
 - Lane `test_mode`: with `test_mode` = 1 the clock gates are open, so the
   bench run `testmode`, which drives traffic in test mode, fails on the
   final netlist while it passes on the synthesized one. Which behaviour the
   specification holds is open.
-- The top's detailed route. Run `top_15` (run `top_13`'s tree, global route
-  without overflow with M7 open over the lanes) stood at 17,217 violations at
-  90% of its first detailed route pass after 1 h 03 min on 14 threads and was
-  stopped before the pass ended; where the violations lie was not read. Run
-  `top_11`'s first pass had ended at 26,006 after 2 h 10 min
-  (`runs/top_11_routing.rst`). The top's ECO stage has not run; the global
-  route estimate leaves -31.7 ps of hold for it. So the top has no routed
-  database, GDS, sign-off run, flat timing or routed picture.
-- The 1.06 GHz ECO and its configuration; flat timing across the hierarchy
-  (`scripts/flat_timing.py` waits for both routed levels, and fails in shift
-  mode, where OpenSTA leaves the registers behind clock gates untimed).
+- The top: the machine that held its databases was replaced, so it must be
+  built again from the checkout on the lane of run `lane_17`. Run `top_15`'s
+  detailed route had stood at 17,217 violations at 90% of its first pass
+  after 1 h 03 min on 14 threads, and run `top_11`'s first pass had ended at
+  26,006, mostly on M2 and M3 in the east strip's collect block, which the
+  tree and hold buffers fill to 57 to 75% in 20 um bins
+  (`runs/top_11_routing.rst`). So the top has no routed database, GDS,
+  sign-off run, ECO, 1.06 GHz revision, flat timing or routed picture.
+- Flat timing across the hierarchy (`scripts/flat_timing.py` waits for both
+  routed levels, and fails in shift mode, where OpenSTA leaves the registers
+  behind clock gates untimed).
 
 ## Using the repository
 
@@ -150,9 +156,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests and the lane schedule check, the bench on both
 levels, the mutants, the lane through placement and its timing views, the
 top's synthesis, `signoff run --early` on the placed lane and on the top's
-netlist, and the floorplan and scan targets. It took 32 minutes on a fresh
+netlist, and the floorplan and scan targets. It took 17 minutes on a fresh
 clone with an empty HOME on a busy 15-core machine, with the lane on 4
-threads (commit `2d0b21a`), most of it in the mutants and the lane's
+threads (commit `0a770d5`), most of it in the mutants and the lane's
 placement. Other targets:
 
 | Target | Does |
@@ -160,8 +166,10 @@ placement. Other targets:
 | `make model` | model tests and `model/dcc_schedule.py` |
 | `make bench` | `signoff run --only lock,design,bench,coverage` on both levels |
 | `make synth floorplan place cts grt route eco final` | the lane's flow, stage by stage, each redone only when its inputs' content changes; `eco` repairs timing on the routed database |
+| `make lane-1g06` | the lane's 1.06 GHz revision, a timing ECO on the final lane in the flow variant `1g06` |
+| `make lane-1g06-signoff` | `signoff run` on `signoff/dcc_lane_1g06.toml` and the ECO change counts (`scripts/eco_changes.py`) |
 | `make lane-views LANE_VIEW_SOURCE=STAGE` | the lane's LEF and Liberty views, one corner a session |
-| `make top-synth top-floorplan top-place top-cts top-grt top-route top-final` | the top's flow |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final` | the top's flow |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the project's checks (hours) |
 | `make period-slack` | setup slack of both routed levels at 0.943 ns on sign-off's SS wires (`scripts/period_slack.tcl`) |
 | `python3 scripts/clock_report.py` | insertion delay, skew and SLVT share of one level |

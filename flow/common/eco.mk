@@ -21,7 +21,7 @@ eco_pass2 = ECO_INPUT=5_4_eco ECO_OUTPUT=6_1_fill ECO_SPEF=5_5_eco_before.spef \
 define eco_repair
 	rm -f $(3)/$(4)_take_up.txt
 	for try in 1 2 3 4 5; do \
-	  $(1) $(2) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=$(basename $(4))_try$$try run && exit 0; \
+	  $(1) $(2) RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=$(4)_try$$try run && exit 0; \
 	  test "$$(cat $(3)/$(4)_take_up.txt 2>/dev/null | wc -l)" -ge $$try || exit 1; \
 	done; exit 1
 endef

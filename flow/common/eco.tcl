@@ -460,13 +460,14 @@ if { [llength $changed] > 0 } {
   global_route -end_incremental
   eco_route_settings
 
-  # Route; the capture returns an error's message rather than raising it
+  # Route; the capture returns an error's message rather than raising it,
+  # and the route itself returns nothing
   set message [with_output_to_variable route_log {
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   }]
   puts $route_log
-  if { [regexp {\[ERROR [A-Z]+-[0-9]+\]} $route_log] } {
+  if { $message ne "" } {
     if { [regexp {Pin (\S+) does not have access point} $route_log -> pin] } {
       set net [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]] getNet]
       set stream [open $take_up a]

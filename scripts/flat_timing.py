@@ -151,16 +151,45 @@ def judge(args, corner, mode, records, finished, results):
 
     setup = single("setup", 2)
     hold = single("hold", 2)
+    def worst_paths(side):
+        entries = [entry for entry in found.get("worst", []) if entry[0] == side]
+        if not entries or any(len(entry) != 4 for entry in entries):
+            check(False, f"no readable worst {'setup' if side == 'max' else 'hold'} paths in the session log")
+        for entry in entries[:args.paths]:
+            if len(entry) == 4:
+                print(f"    {float(entry[1]):8.1f}  {entry[2]} -> {entry[3]}")
+
+    # Whole design, port paths included, printed only
     if setup and corner == "slow":
         worst, total = (float(value) for value in setup)
-        judged = "" if mode == "func" else " (not judged in shift mode)"
-        print(f"  {label} setup: WNS {worst:.1f} ps, TNS {total:.1f} ps{judged}")
-        if mode == "func":
-            check(worst >= 0, f"setup slack {worst:.1f} ps")
+        print(f"  {label} setup, ports included (not judged): WNS {worst:.1f} ps, TNS {total:.1f} ps")
+        worst_paths("max")
     if hold:
         worst, total = (float(value) for value in hold)
-        print(f"  {label} hold: WNS {worst:.1f} ps, TNS {total:.1f} ps")
-        check(worst >= 0, f"hold slack {worst:.1f} ps")
+        print(f"  {label} hold, ports included (not judged): WNS {worst:.1f} ps, TNS {total:.1f} ps")
+        worst_paths("min")
+
+    # Paths between registers and memories, judged
+    internal = {fields[0]: fields[1:] for fields in found.get("internal", [])}
+    for side, check_name in (("max", "setup"), ("min", "hold")):
+        if side == "max" and corner != "slow":
+            continue
+        if side not in internal or len(internal[side]) != 3:
+            check(False, f"no readable {check_name} figures between registers")
+            continue
+        violations, worst, total = internal[side]
+        capped = "at least " if int(violations) >= args.path_limit else ""
+        worst_text = "none failing" if worst == "-" else f"WNS {float(worst):.1f} ps"
+        judged = " (not judged in shift mode)" if side == "max" and mode != "func" else ""
+        print(f"  {label} {check_name} between registers: {worst_text}, "
+              f"TNS {capped}{float(total):.1f} ps over {violations} endpoints{judged}")
+        for entry in found.get("internal_path", []):
+            if entry[0] == side and len(entry) == 4:
+                print(f"    {float(entry[1]):8.1f}  {entry[2]} -> {entry[3]}")
+        if judged:
+            continue
+        check(worst == "-", f"{check_name} slack between registers "
+                            f"{'met' if worst == '-' else format(float(worst), '.1f') + ' ps'}")
 
     boundary = {fields[0]: fields[1:] for fields in found.get("boundary", [])}
     for side, check_name in (("max", "setup"), ("min", "hold")):

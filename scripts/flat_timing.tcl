@@ -124,6 +124,44 @@ step "updating timing"
 record setup [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::total_negative_slack_cmd max]]
 record hold [picoseconds [sta::worst_slack_cmd min]] [picoseconds [sta::total_negative_slack_cmd min]]
 
+# Name the worst endpoints of the whole design
+foreach side {max min} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count $paths_shown -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    record worst $side [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]
+  }
+}
+
+# Time the paths between registers and memories
+# The port budgets stand at the mean clock arrival of every register that
+# the SDC sees, which here includes the lanes' registers, later than the
+# top's by the lanes' insertion delay, so port paths are judged by sign-off
+# on the top alone and left out here. The total counts the worst path of each
+# failing endpoint, over at most path_limit endpoints a path group.
+step "timing paths between registers"
+foreach side {max min} {
+  set total 0.0
+  set violations 0
+  set worst ""
+  set shown 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count $path_limit -endpoint_path_count 1 \
+                  -slack_max 0 -sort_by_slack] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} continue
+    set slack [get_property $path slack]
+    if {$worst eq ""} { set worst $slack }
+    set total [expr {$total + $slack}]
+    incr violations
+    if {$shown < $paths_shown} {
+      record internal_path $side $slack [get_full_name $start] [get_full_name $end]
+      incr shown
+    }
+  }
+  record internal $side $violations [expr {$worst eq "" ? "-" : $worst}] [format %.1f $total]
+}
+
 # Measure core_clk at each lane
 # A hierarchical pin has no timing vertex, so the lane's clock input is read
 # at the cells on the lane's side of its core_clk net.

@@ -254,7 +254,11 @@ puts "Clock tree: $fixed buffers kept out of repair"
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # Repair setup and hold
+# The channels are cleared again before legalizing, since run top_17's tree
+# stage left 18 logic cells there against 15 after placement.
 repair_timing_helper
+source $::env(TOP_FLOW_DIR)/channel_clear.tcl
+clear_channels
 detailed_placement
 estimate_parasitics -placement
 

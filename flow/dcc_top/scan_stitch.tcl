@@ -2,6 +2,10 @@
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
+# Clear the channels before stitching by location
+source $::env(TOP_FLOW_DIR)/channel_clear.tcl
+clear_channels
+
 # The top's own chains follow the lanes' 32 on the scan ports.
 set first_chain 32
 set chains 4

@@ -88,7 +88,11 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        of run ``top_16``, without its ECO, reads -48.0 ps at 0.943 ns on
        sign-off's SS wires (267 endpoints under 0 ps, 616 under 37 ps, SLVT
        2.7%, ``make period-slack``'s script, ``runs/top_16_signoff.rst``)
-       against -38.7 ps at 0.980 ns in its sign-off
+       against -38.7 ps at 0.980 ns in its sign-off; the top of run
+       ``top_17``, rebuilt on the fixed grid and also without its ECO,
+       reads -59.0 ps at 0.943 ns (444 endpoints under 0 ps, 560 under
+       37 ps, SLVT 2.4%) against -22.0 ps at 0.980 ns in its sign-off
+       (``runs/top_17_signoff.rst``)
    * - R7
      - With permuted reads, a change from 1 to 8 samples reads positions 0 to
        6 only after element 56 is written, and 2 reads a cycle then take 28
@@ -164,7 +168,12 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        its slow view (``scripts/clock_report.py``, ``runs/top_13_tree.rst``);
        after the tree of run ``top_16``, on the views of run ``lane_17``
        (insertion 373.9 ps at SS), 425.0 to 442.4 ps, 337.6 to 355.0 ps
-       before the register median of 780.0 ps (``runs/top_16_route.rst``)
+       before the register median of 780.0 ps (``runs/top_16_route.rst``);
+       on run ``top_17`` (``runs/top_17_signoff.rst``) flat hold across the
+       lane boundary is -23.6 ps at FF on 200 endpoints (lane 7's output
+       registers into ``u_collect``) and -10.8 ps at SS, and each lane's
+       registers sit 466.3 to 469.5 ps behind its clock pin at SS, so that
+       their median is 48 to 104 ps after the top's (713.7 ps)
    * - m4
      - Scan ports fixed at 36 chains leave ports unread at 6 or 7 lanes.
      - minor

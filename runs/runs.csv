@@ -109,3 +109,5 @@ top_17,f7521aa,dcc_top,floorplan,,,,,,,,top built again from synthesis on lane_1
 top_17,f7521aa,dcc_top,place,-19.3,-264.8,,,,,,placement on 8 threads repeats run top_16's slack and TNS after legalization exactly
 top_17,6c4988d,dcc_top,cts,-55.6,-1872.0,3.4,,,,,BUFx12f tree with BUFx6f sinks in the flow; tree buffers connected to the supplies before they are fixed; figures equal those of experiment top_16t3; 1625 hold buffers; lanes -12.9 to +5.9 ps from the register median
 top_17,6c4988d,dcc_top,grt,,,,0,,,,no overflow; 1492747 um in 9 min 42 s on 8 threads; detailed route not started
+top_17,6c4988d,dcc_top,route,,,,,699,,,six passes on 14 threads in 4 h 4 min (24680 4600 3381 1050 729 699); 653 in the collect block bin x 660-680 y 100-120 um beside 41 clock gate copies and 157 BUFx12f; 0 antenna violations
+top_17,6c4988d,dcc_top,signoff,-22.0,-408,-36.5,,699,10542,52865,final stage without the ECO; SIGNOFF FAIL with 18 groups passing (grid and macros fail only on their stale pending rows); hold -26.7 ps at FF; port skew 109.3 ps; drop 3.37% VDD and 3.60% VSS; 64 DRC markers and 31 shorts all in the collect bin; flat timing between registers -22.0 ps setup and -36.5 ps hold at SS; -59.0 ps at 943 ps; area and cells are standard cells without taps and fill

@@ -151,6 +151,8 @@ def judge(args, corner, mode, records, finished, results):
 
     setup = single("setup", 2)
     hold = single("hold", 2)
+
+    # Print the worst endpoints of one side
     def worst_paths(side):
         entries = [entry for entry in found.get("worst", []) if entry[0] == side]
         if not entries or any(len(entry) != 4 for entry in entries):

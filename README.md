@@ -30,23 +30,18 @@ swaps, 0.23% of the instances) and ends its own sign-off `SIGNOFF OPEN` with
 27 items passing, among them setup at 0.943 ns (+10.2 ps) and the `[frozen]`
 comparison with the base revision, and the same three items open
 (`runs/lane_17_1g06_signoff.txt`). The top was built again from the
-checkout on that lane's views with the flow of commit `9b77af4` (run
-`top_16`): placed with padded cells, clocked, globally routed without
-overflow, and detailed routed on 14 threads in six passes, which end with
-725 router violations, 670 of them in one 20 um bin of the collect block
-(`runs/top_16_route.rst`). Taken to its final stage and GDS without the
-ECO, it had its first whole sign-off run, `SIGNOFF FAIL`
-(`runs/top_16_signoff.txt`, `runs/top_16_signoff.rst`): setup -38.7 ps and
-hold -38.2 ps at 0.980 ns, and two faults of the top's flow that no earlier
-run had reached. The lanes' supply pins were not joined to the top's grid,
-and 2,454 clock tree buffers had no supply net. Both are fixed in the flow
-and the ctl_clk scan chain is now timed against its own clock, but the top
-must be built again from its floorplan to carry them. That build, run
-`top_17` (commit `6c4988d`, with a BUFx12f clock tree in place of the
-BUFx24 one), was synthesized, floorplanned with the connected grid, placed
-(-19.3 ps, as run `top_16`), clocked (-55.6 ps, hold +3.4 ps) and
-globally routed without overflow (1,492,747 um) in this pass; its detailed
-route, ECO and sign-off are still to come. Bench
+checkout on that lane's views with the fixed grid and a BUFx12f clock tree
+(flow of commit `6c4988d`, run `top_17`): placed, clocked, globally routed
+without overflow and detailed routed on 14 threads in six passes, which end
+with 699 router violations, 653 of them in one 20 um bin of the collect
+block that holds 41 clock gate copies and their tree buffers
+(`runs/top_17_route.rst`). Taken to its final stage and GDS without the ECO,
+its whole sign-off run ends `SIGNOFF FAIL` with 18 groups passing
+(`runs/top_17_signoff.txt`, `runs/top_17_signoff.rst`): the lanes' supplies
+now reach the top's grid and every tree buffer has its supply, so the grid
+and macro checks pass (they fail only on their stale pending rows, since
+removed). Setup is -22.0 ps and hold -36.5 ps at 0.980 ns, and the ECO stage,
+the top's 1.06 GHz revision and a clean route are still to come. Bench
 figures come from commit `075be6c`; flow figures name their run in `runs/`,
 whose table gives the commit of each.
 
@@ -59,16 +54,16 @@ whose table gives the commit of each.
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,017 | runs `lane_02`, `top_13` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane: +5.1 ps placed at 0.940 ns, -0.1 ps after the tree, -127.8 ps on the global route estimate, -210.2 ps on the routed lane's extraction, +2.1 ps and +5.6 ps hold after the ECO stage (2,100 threshold swaps, 67 slew buffers, 26 buffers chained on 20 nets, 18 hold buffers); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+42.1 ps setup at SS, +5.6 ps hold); top: -19.3 ps placed with padded cells on the final lane's views, -50.5 ps (TNS -2,559.5 ps) and -8.5 ps hold after its tree (run `top_16`; run `top_13` without padding: +1.9 ps placed, -17.3 ps after its tree, -19.2 ps on its global route estimate); top routed, without the ECO, in sign-off at 0.980 ns: -38.7 ps setup at SS, -38.2 ps hold at SS and -35.8 ps at FF; flat timing across both levels -119.1 ps setup and -38.2 ps hold at SS, -26.8 ps hold across the lane boundary | runs `lane_17`, `top_13`, `top_16` |
-| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -4.9 ps before, +0.2 ps after 111 threshold swaps (0.23% of the instances, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.2 ps setup at SS, +5.6 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top not routed | run `lane_17`, `signoff/dcc_lane_1g06.toml` |
-| ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 5.5 ps on its final database (`scripts/clock_report.py`) | run `top_16` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane: +5.1 ps placed at 0.940 ns, -0.1 ps after the tree, -127.8 ps on the global route estimate, -210.2 ps on the routed lane's extraction, +2.1 ps and +5.6 ps hold after the ECO stage (2,100 threshold swaps, 67 slew buffers, 26 buffers chained on 20 nets, 18 hold buffers); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+42.1 ps setup at SS, +5.6 ps hold); top: -19.3 ps placed with padded cells on the final lane's views, -50.5 ps (TNS -2,559.5 ps) and -8.5 ps hold after its tree (run `top_16`; run `top_13` without padding: +1.9 ps placed, -17.3 ps after its tree, -19.2 ps on its global route estimate); top routed, without the ECO, in sign-off at 0.980 ns: -22.0 ps setup at SS, -36.5 ps hold at SS and -26.7 ps at FF (run `top_17`; -38.7, -38.2 and -35.8 ps in run `top_16`); flat timing between registers across both levels -22.0 ps setup and -36.5 ps hold at SS, -23.6 ps hold across the lane boundary at FF | runs `lane_17`, `top_13`, `top_16`, `top_17` |
+| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -4.9 ps before, +0.2 ps after 111 threshold swaps (0.23% of the instances, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.2 ps setup at SS, +5.6 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top routed without its ECO: -59.0 ps at 0.943 ns on sign-off's SS wires (run `top_17`), no ECO run yet | run `lane_17`, `signoff/dcc_lane_1g06.toml` |
+| ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 6.1 ps on its final database (`scripts/clock_report.py`) | run `top_17` |
 | Lane utilization | 48% | 47.8% placed, 54.2% after global route, 54.3% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | run `lane_17` |
 | Channels | at most 12 um | 12 um in the top's floorplan | `flow/dcc_top/floorplan.py` |
-| SLVT share | at most 28% a level (24% planned) | lane 3.6% after global route, 5.7% after the ECO stage, 5.8% in the 1.06 GHz revision; top 2.7% after its tree and on its final database | runs `lane_17`, `top_16` |
-| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top not analysed, since its lanes' supply was not joined to its grid and 2,454 tree buffers had no supply net (both fixed in the flow since) | runs `lane_17`, `top_16` sign-off |
+| SLVT share | at most 28% a level (24% planned) | lane 3.6% after global route, 5.7% after the ECO stage, 5.8% in the 1.06 GHz revision; top 2.4% on its final database | runs `lane_17`, `top_17` |
+| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net | runs `lane_17`, `top_17` sign-off |
 | Coverage | 90% lines and branches | 100%, 100% at both levels | `make bench` (sign-off item coverage) |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 and 16, lane draw 29 and 18 | `signoff --only mutants`, `doc/verification.rst` |
-| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: 725 router violations, 54 DRC markers in 6 rules on 512 of 2,556 windows, 43 shorts and the lanes' supply opens in the GDS trace, no antenna violation | runs `lane_17`, `top_16` sign-off |
+| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: 699 router violations, 64 DRC markers in 7 rules on 512 of 2,556 windows and 31 shorts in the GDS trace, all in one bin of the collect block, no antenna violation | runs `lane_17`, `top_17` sign-off |
 
 The size is about twice the estimate. The lane holds 7,782 flip-flops (the
 decode array, the two encode banks, the unpack window and the staging), and
@@ -99,8 +94,23 @@ one copy of the source and target configuration per lane for run `top_13`'s
 pins and -608.1 ps into a lane's `core_rst_n` (`runs/top_14_lane_copies.rst`);
 the RTL is that of `075be6c`.
 
-Found and fixed in this pass (`runs/top_16_signoff.rst`), in the flow only,
-since the top has not been built again on them:
+Found and fixed in this pass (`runs/top_17_route.rst`,
+`runs/top_17_signoff.rst`):
+
+- The top built on the fixed grid (run `top_17`) closes the grid and macro
+  checks: the lanes' supplies and every clock tree buffer reach VDD and VSS.
+- Flat timing named no worst setup endpoint. It now prints the worst
+  endpoints and judges paths between registers and memories. Port paths are
+  printed but not judged, since flat their budgets stand at the mean arrival
+  of every register, the lanes' included (run `top_16`'s -119.1 ps was
+  `rd_data[206]` into `u_ingress.port_data[206]`).
+- The global placer put the lanes' reset bypass gates into the channel
+  keep-outs, which are soft. Logic cells there are now moved out after
+  global placement and after the tree's repair (tried on a copy of run
+  `top_17`'s global placement, where the channels then pass; the flow has
+  not run with it).
+
+Found and fixed in the pass before (`runs/top_16_signoff.rst`):
 
 - The lanes' supply pins reached the top's grid nowhere. The lanes had a
   macro grid with M7 straps of their own, counted from each lane's origin,
@@ -202,23 +212,23 @@ Open, each listed with its figure in `signoff/pending`:
   bench run `testmode`, which drives traffic in test mode, fails on the
   final netlist while it passes on the synthesized one. Which behaviour the
   specification holds is open.
-- The top (run `top_16`, `runs/top_16_signoff.rst`): 725 router
-  violations after six passes, 670 of them in the collect block's bin of
-  931 cells, 143 of them BUFx24 clock buffers. Every buffer of the top's
-  tree is a BUFx24 (2,296), the root buffer being used at every level; a
-  BUFx12f tree, tried at the tree stage only, kept insertion and skew and
-  met hold before the ECO (-55.6 ps setup against -50.5 ps), and has not
-  been routed. Sign-off without the ECO: setup -38.7 ps, hold -38.2 ps at SS
-  and -35.8 ps at FF, 535 scan enable pins over the slew limit, port skew
-  106.2 ps, and 19 AOI21 cells in the lane channels
-  (`scripts/check_floorplan.py`). The grid and supply faults above are
-  fixed in the flow only. So the top must be built again from its
-  floorplan, routed, repaired by the ECO stage (never run on the top) and
-  signed off; its 1.06 GHz revision follows.
-- Flat timing (`scripts/flat_timing.py`, run `top_16` without the ECO):
-  -119.1 ps setup and -38.2 ps hold at SS, -26.8 ps hold across the lane
-  boundary at SS and -25.3 ps at FF; where the worst setup endpoint lies was
-  not read (the script prints only boundary paths). It fails in shift mode,
+- The top (run `top_17`, `runs/top_17_signoff.rst`): 699 router
+  violations after six passes, 653 of them in one bin of the collect block,
+  where 41 clock gate copies, each placed at the centre of its 32 flops, and
+  157 BUFx12f tree buffers stand among 281 flops. The BUFx12f tree changed
+  nothing there; spreading or padding the gate copies is the next change to
+  try. The ECO stage has never run on the top, and with violations left in
+  that bin each of its detailed route passes would take about 35 minutes.
+  Sign-off without the ECO: setup -22.0 ps, hold -36.5 ps at SS and
+  -26.7 ps at FF, 471 scan enable pins over the slew limit, port skew
+  109.3 ps (the port registers' ungated region trees reach them about
+  110 ps before the register mean on extracted wires, 38 ps on placement
+  estimates), clock pin slew 79.2 ps at TT, static drop 3.37% and 3.60%,
+  and 18 logic cells in the lane channels (fixed in the flow since). Its
+  1.06 GHz revision follows the ECO.
+- Flat timing (`scripts/flat_timing.py`, run `top_17` without the ECO):
+  between registers -22.0 ps setup and -36.5 ps hold at SS, -23.8 ps hold
+  at FF, -23.6 ps across the lane boundary at FF. It fails in shift mode,
   where OpenSTA leaves the registers behind clock gates held open by
   `test_mode` without a rising edge.
 

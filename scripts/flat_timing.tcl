@@ -137,8 +137,10 @@ foreach side {max min} {
 # The port budgets stand at the mean clock arrival of every register that
 # the SDC sees, which here includes the lanes' registers, later than the
 # top's by the lanes' insertion delay, so port paths are judged by sign-off
-# on the top alone and left out here. The total counts the worst path of each
-# failing endpoint, over at most path_limit endpoints a path group.
+# on the top alone and left out here. An endpoint whose worst path starts at
+# a port is left out with them, even where a path from a register into it
+# also fails. The total counts the worst path of each failing endpoint, over
+# at most path_limit endpoints a path group.
 step "timing paths between registers"
 foreach side {max min} {
   set total 0.0

@@ -111,3 +111,4 @@ top_17,6c4988d,dcc_top,cts,-55.6,-1872.0,3.4,,,,,BUFx12f tree with BUFx6f sinks 
 top_17,6c4988d,dcc_top,grt,,,,0,,,,no overflow; 1492747 um in 9 min 42 s on 8 threads; detailed route not started
 top_17,6c4988d,dcc_top,route,,,,,699,,,six passes on 14 threads in 4 h 4 min (24680 4600 3381 1050 729 699); 653 in the collect block bin x 660-680 y 100-120 um beside 41 clock gate copies and 157 BUFx12f; 0 antenna violations
 top_17,6c4988d,dcc_top,signoff,-22.0,-408,-36.5,,699,10542,52865,final stage without the ECO; SIGNOFF FAIL with 18 groups passing (grid and macros fail only on their stale pending rows); hold -26.7 ps at FF; port skew 109.3 ps; drop 3.37% VDD and 3.60% VSS; 64 DRC markers and 31 shorts all in the collect bin; flat timing between registers -22.0 ps setup and -36.5 ps hold at SS; -59.0 ps at 943 ps; area and cells are standard cells without taps and fill
+top_16e1,798bfe2,dcc_top,eco probe,-95.0,-25189.1,-9.5,,,,,one-thread probe of the ECO's repair (flow/common/eco.tcl up to its detailed route) on run top_16's routed top at 940 ps; 642 threshold swaps took setup from -101.6 ps; hold repair reached +5.0 ps on its own estimate and -9.5 ps with the old SPEF read again; 5 scan enable nets over the slew limit after chaining; no route and no database written

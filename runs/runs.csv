@@ -10,7 +10,7 @@ lane_03,e1f7303,dcc_lane,grt,,,,31969,,,,stopped after 82 extra iterations; 1049
 top_01,704f18b,dcc_top,place,-458.5,-19008.6,,,,8376,42325,after legalization (pass 6); own registers -123.5 ps; lane pins held to the budget abstract; 133 non-repeater cells in the east column's channels; SLVT 1.9%
 lane_04,1cb6cef,dcc_lane,place,-2.9,-3.6,,,,6528,43485,die 261.6 x 69.7 um with a 20.6 um band; utilization 47.6%; SLVT 0.0%
 lane_04,1cb6cef,dcc_lane,cts,-4.8,-15.2,4.5,,,7493,48961,3416 hold buffers; clock arrival 431 to 531 ps at SS; utilization 54.6%; SLVT 4.5%
-lane_04,1cb6cef,dcc_lane,grt,,,,1779,,,,stopped in the second round; 1617 cells over capacity, 1299 of the overflow over the eastern SRAM
+lane_04,1cb6cef,dcc_lane,grt,,,,1779,,,,stopped in the second round; 1617 cells over capacity; 1299 of the overflow over the eastern SRAM
 lane_05,1cb6cef,dcc_lane,grt,,,,168,,,,global route only on the run 4 tree; no M6 reserve; 165 cells over capacity after 25 iterations; stopped in the second round
 lane_07,f9ee2d5,dcc_lane,grt,,,,64,,,,global route only on the run 4 tree; clock nets without the non-default rule; 18% of M3 and M5 in reserve; 50 iterations; 52 of the overflow on M5 beside the source pair
 lane_08,f9ee2d5,dcc_lane,place,0.3,0.0,-6.8,,,6463,42786,source gap 46.6 um sized for the unpack window; utilization 47.1%; SLVT 0.1%
@@ -19,9 +19,9 @@ lane_08,f9ee2d5,dcc_lane,grt,,,,158,,,,overflow only in the 10.1 um west gap and
 top_02,f9ee2d5,dcc_top,place,-289.9,-119352.3,,,,,40385,703.7 x 351.0 um against the lane views of run lane_04 after its clock tree; worst paths from the shared write-side reset copy (-427.7 ps) and an unbuffered broadcast net to four lanes (-287.1 ps); SLVT and area not read
 lane_09,07b70ea,dcc_lane,place,5.1,0.0,-6.5,,,6551,43793,west gap 15.7 um; utilization 47.7%; SLVT 0.0%
 lane_09,07b70ea,dcc_lane,cts,-3.2,-9.5,1.9,,,,,4097 hold buffers; 2996 of the 3181 hold-buffer instances at x < 20 um
-lane_09,07b70ea,dcc_lane,grt,,,,724,,,,stopped at iteration 15; overflow 724 at iteration 10, horizontal, in the west gap among hold-buffer chains on the in_ nets
+lane_09,07b70ea,dcc_lane,grt,,,,724,,,,stopped at iteration 15; overflow 724 at iteration 10; horizontal; in the west gap among hold-buffer chains on the in_ nets
 top_03,07b70ea,dcc_top,place,-91.0,-560.1,,,,,,twelve reset copies; slew repair after setup repair; -74.1 ps before legalization; failing paths all from the read port's descriptor flag to the east column's take flags and the broadcast clock gates
-top_03,07b70ea,dcc_top,cts,-968.2,-108874.8,,,,,,stopped in repair at -484.5 ps; 2277 failing endpoints, the worst at clock gate enables; the tree put the 8 lanes and the 95 clock gates on one macro tree, clocked early by the lanes' 352 ps insertion
+top_03,07b70ea,dcc_top,cts,-968.2,-108874.8,,,,,,stopped in repair at -484.5 ps; 2277 failing endpoints; the worst at clock gate enables; the tree put the 8 lanes and the 95 clock gates on one macro tree; clocked early by the lanes' 352 ps insertion
 lane_10,5183d7a,dcc_lane,cts,-0.8,-0.9,2.9,,,,,run 9 placement; HB delay cells free for hold repair: 1572 hold buffers against 4097
 lane_10,5183d7a,dcc_lane,grt,-45.9,-9125.9,,0,,,,no overflow after 10 iterations; repair on the global route estimate stopped after 340 passes at -45.9 ps and is left out
 top_04,5183d7a,dcc_top,place,-332.1,-1224.8,,,,,,column copies of the descriptor flags: the read-port paths pass; 12 broadcast bits to the west column detour through the south strip (-332.1 ps)
@@ -29,7 +29,7 @@ top_05,0cbd5e9,dcc_top,cts,-453.6,-21505.1,-66.4,,,,,top_03 placement; lanes tap
 lane_10,0cbd5e9,dcc_lane,route,,,,0,244,,,detailed route stopped in its 8th pass: violations 22858 after the first pass then 4556; 4023; 521; 284; 255; 248; 244
 top_06,dbab51d,dcc_top,place,-41.3,-209.2,,,,9071,43462,GPL_KEEP_OVERFLOW = 0: the placer's buffering stays virtual; no west_data driver outside the west strip; worst path a clock gate enable from u_cdc.config_enable
 top_06,dbab51d,dcc_top,cts,-239.6,-37320.9,-96.1,,,,,clock gates split into compact groups of 32; CTS_BUF_DISTANCE = 100; register median 858.0 ps; 10060 hold buffers; neighbouring collect registers clocked 175 ps apart behind wire buffers added to long tree nets after balancing; distance setting dropped
-top_07,23aaa03,dcc_top,cts,-240.5,-56296.7,-117.2,,,,,top_06 placement and split without CTS_BUF_DISTANCE: register median 1021.2 ps; 9956 hold buffers, most on scan paths between collect registers of different clock-gate copies; lanes -27.7 to +1.4 ps from the median
+top_07,23aaa03,dcc_top,cts,-240.5,-56296.7,-117.2,,,,,top_06 placement and split without CTS_BUF_DISTANCE: register median 1021.2 ps; 9956 hold buffers; most on scan paths between collect registers of different clock-gate copies; lanes -27.7 to +1.4 ps from the median
 top_07,23aaa03,dcc_top,grt,,,,0,,,,no overflow after 21 extra iterations; overflow fell from 11241 to 1577 on 9 scan_in nets running north over the lanes; 0 antenna violations
 lane_11,dbab51d,dcc_lane,place,3.6,0.0,-6.4,,,6556,43885,tile regfiles staggered (north x 155.1 um; south x 173.5 um); utilization 47.8%; SLVT 0.0%
 lane_11,dbab51d,dcc_lane,cts,-0.9,-1.9,4.3,,,,,650 hold buffers against 1572; leaf clusters of 16 sinks within 20 um; 12 clock gates split into compact groups
@@ -48,13 +48,13 @@ top_09,e5a6e8f,dcc_top,cts,-19.7,-481.6,-103.7,,,,,lane views of lane_12 after i
 top_09,e5a6e8f,dcc_top,grt,,,,0,,,,no overflow after 23 extra iterations in 24 min on 6 threads; 1472474 um of wire
 top_09,e5a6e8f,dcc_top,route,,,,,,,,detailed route stopped in its first pass on DRT-0255: no path to 13 M6 pins of the east column's west edge 0.11 um beside the ends of the channel's M6 straps
 top_10,c9f31b6,dcc_top,place,-34.6,-109.2,3.8,,,,44713,M6 straps 4 um clear of every lane's west and east edge; lane views of lane_12 at placement
-top_10,c9f31b6,dcc_top,cts,-18.3,-869.9,-112.4,,,,,lane views of lane_12 after its tree; register median 949.1 ps, lanes -25.0 to -2.2 ps from it
+top_10,c9f31b6,dcc_top,cts,-18.3,-869.9,-112.4,,,,,lane views of lane_12 after its tree; register median 949.1 ps; lanes -25.0 to -2.2 ps from it
 top_10,c9f31b6,dcc_top,grt,,,,0,,,,no overflow (-critical_nets_percentage 20 -resistance_aware) in 38 min on 6 threads; 1454978 um of wire
 top_10,c9f31b6,dcc_top,route,,,,,,,,detailed route stopped after 13 min on DRT-0255 on the same east_data pins as top_09: the straps held back were not the cause
 lane_13,c9f31b6,dcc_lane,grt,-63.3,-3160.7,-9.9,0,,7471,47792,lane_12's clock tree database with -critical_nets_percentage 20 -resistance_aware; 608509 um of wire; 0 antenna violations
 lane_13,c9f31b6,dcc_lane,route,,,,0,0,,,detailed route converged in 14 passes (23561; 5048; 4219; 275; 40; 23; 23; 4; 4; 4; 4; 3; 3; 0) in 1 h 40 min; 0 antenna violations
 lane_13,6521efc,dcc_lane,eco,0.4,0.0,-8.0,,,,,own extraction at 0.940 ns: -111.5 ps before; 2005 threshold swaps in three rounds (SLVT 5.3%); hold not repaired; routed wires unchanged
-lane_13,6521efc,dcc_lane,final,0.2,,-8.0,,,7389,,whole sign-off at 0.980 ns: setup met at every corner; final netlist differs from the RTL on 2 registers and fails 12 of 24 gate-level runs; DRC deck: 10808 V1 enclosure, 1437 M2 and M3 corner-to-corner, 12 V1 corner and 2 M2 spacing misses; 14 M2 shapes missing from the GDS; port skew 54.1 ps; 349 slew misses
+lane_13,6521efc,dcc_lane,final,0.2,,-8.0,,,7389,,whole sign-off at 0.980 ns: setup met at every corner; final netlist differs from the RTL on 2 registers and fails 12 of 24 gate-level runs; DRC deck: 10808 V1 enclosure; 1437 M2 and M3 corner-to-corner; 12 V1 corner and 2 M2 spacing misses; 14 M2 shapes missing from the GDS; port skew 54.1 ps; 349 slew misses
 lane_14,49892bb,dcc_lane,cts,-2.3,-2.3,4.2,,,,,lane_12's placement; scan reordering no longer moves a functional buffer (equivalence passes on 4_cts.odb); repair_design after reordering: 53 buffers on 19 nets; 23 hold buffers
 lane_14,49892bb,dcc_lane,grt,-88.5,-2727.0,-9.9,0,,7477,47841,utilization 54.5%; 607967 um of wire; SLVT 3.7%
 lane_14,49892bb,dcc_lane,route,,,,0,0,,,detailed route converged in 17 passes (23752; 5006; 4051; 298; 90; 62; 60; 60; 13; 13; 7; 7; 4; 4; 2; 2; 0) in 1 h 44 min on 8 threads; 0 antenna violations; a first copy was killed by the kernel's out-of-memory killer when a second copy of the stage started beside it
@@ -62,19 +62,19 @@ top_11,41eacbb,dcc_top,place,1.2,0.0,,,,,42813,lanes on a 0.192 um step; views o
 top_11,41eacbb,dcc_top,cts,-184.5,-4485.2,-125.0,,,,,register median 1075.9 ps; 4449 hold buffers (RSZ-0064); read port registers clocked up to 116.5 ps after the mean register arrival; tree 830 to 1149 ps deep at SS
 top_11,41eacbb,dcc_top,grt,,,,0,,,,no overflow in 36 min on 6 threads; 1464710 um of wire
 top_11,41eacbb,dcc_top,route,,,,,,,,first pass reached 90% with 16968 violations and no DRT-0255 in 1 h 58 min on 6 threads; stopped there to free memory; not routed
-lane_14,48af3f4,dcc_lane,eco,3.7,0.0,-6.1,,0,,,own extraction at 0.940 ns: -175.7 ps (TNS -10392.6) before; first pass: 1832 threshold swaps (SLVT 5.7%), slew repair (98 nets: 62 buffers, 33 resized), 22 hold buffers, 117 changed cells and 182 nets routed again in 7 passes (2546; 138; 84; 13; 9; 9; 0) in 33 min on 8 threads; second pass: no failing path, no swap
-lane_14,48af3f4,dcc_lane,final,43.7,,-6.1,,0,7407,,whole sign-off at 0.980 ns with no failing item: 22 pass; open: hold -6.1 ps at FF, slew on 52 pins, port skew 58.2 ps, clock slew 79.6 ps at TT, IR 5.69%, gate-level run testmode; power 49.2 mW; utilization 54.6%; SLVT 5.7%; scan shift passes on 4 chains
+lane_14,48af3f4,dcc_lane,eco,3.7,0.0,-6.1,,0,,,own extraction at 0.940 ns: -175.7 ps (TNS -10392.6) before; first pass: 1832 threshold swaps (SLVT 5.7%); slew repair (98 nets: 62 buffers; 33 resized); 22 hold buffers; 117 changed cells and 182 nets routed again in 7 passes (2546; 138; 84; 13; 9; 9; 0) in 33 min on 8 threads; second pass: no failing path; no swap
+lane_14,48af3f4,dcc_lane,final,43.7,,-6.1,,0,7407,,whole sign-off at 0.980 ns with no failing item: 22 pass; open: hold -6.1 ps at FF; slew on 52 pins; port skew 58.2 ps; clock slew 79.6 ps at TT; IR 5.69%; gate-level run testmode; power 49.2 mW; utilization 54.6%; SLVT 5.7%; scan shift passes on 4 chains
 top_11,41eacbb,dcc_top,route,,,,,26006,,,second attempt on 12 threads: first pass 26006 violations in 2 h 10 min; stopped in the second pass at 20% (25183); collect block filled to 58 to 75% by hold and tree buffers
 top_12,9f9055a,dcc_top,cts,-270.0,-3409.7,-42.2,,,,,uncommitted tree settings (those of 075be6c with the clock gates split by region too); top_11's placement; LVT tree; 2585 hold buffers; 15 worst paths from u_cdc.config_enable to clock gate enables in the channel (gates clocked 470 ps before the register)
 top_13,075be6c,dcc_top,place,1.9,0.0,,,,,42630,east column's copy of the configuration enable; views of lane_14's final lane
-top_13,075be6c,dcc_top,cts,-16.4,-344.8,-14.6,,,,,LVT tree, ungated registers by region; 2773 hold buffers; lanes -87.4 to -13.5 ps from the register median
-top_13,1bbd2bb,dcc_top,cts,-17.3,-382.6,-12.8,,,,,tree stage again with the fitted lane taps: lanes -16.8 to +13.1 ps; 2580 hold buffers; insertion 649.0 to 832.0 ps at SS, skew 183.0 ps; SLVT 2.1%
+top_13,075be6c,dcc_top,cts,-16.4,-344.8,-14.6,,,,,LVT tree; ungated registers by region; 2773 hold buffers; lanes -87.4 to -13.5 ps from the register median
+top_13,1bbd2bb,dcc_top,cts,-17.3,-382.6,-12.8,,,,,tree stage again with the fitted lane taps: lanes -16.8 to +13.1 ps; 2580 hold buffers; insertion 649.0 to 832.0 ps at SS; skew 183.0 ps; SLVT 2.1%
 top_13,1bbd2bb,dcc_top,grt,-189.2,-6156.7,-28.4,0,,,,no overflow in 37 min on 3 threads; 1464827 um of wire; timing on the global route estimate read in a session of its own: worst paths from the column copies of the configuration into the lanes' cfg_ pins (128.9 fF on one inverter)
-lane_15,1bbd2bb,dcc_lane,eco,3.7,0.0,5.0,,0,,,lane_14's route; first pass as lane_14's; second pass on the extracted wires: 3 slew buffers in 20 nets, 3 hold buffers, 6 nets routed again (153; 3; 1; 0 violations); own estimates at 0.940 ns
-lane_15,1bbd2bb,dcc_lane,final,43.7,,3.9,,0,7408,,whole sign-off at 0.980 ns: SIGNOFF OPEN, 23 pass (the first whole run failed only on the stale pending row of slack, which was removed); open: slew on 47 pins, port skew 58.2 ps, clock slew 79.7 ps at TT, IR 5.69%, gate-level run testmode; power 49.2 mW; SLVT 5.7%; utilization 54.6%; scan shift passes; +6.7 ps at 0.943 ns
-top_13,c0424bd,dcc_top,grt,,,,,,,,global route with the flow's repair after it, on the tree database in its own folder: repair_design stopped on GRT-0183 (heap underflow in the maze route of core_reset_n[0]) after 29 min 41 s on 4 threads; setting set back
+lane_15,1bbd2bb,dcc_lane,eco,3.7,0.0,5.0,,0,,,lane_14's route; first pass as lane_14's; second pass on the extracted wires: 3 slew buffers in 20 nets; 3 hold buffers; 6 nets routed again (153; 3; 1; 0 violations); own estimates at 0.940 ns
+lane_15,1bbd2bb,dcc_lane,final,43.7,,3.9,,0,7408,,whole sign-off at 0.980 ns: SIGNOFF OPEN; 23 pass (the first whole run failed only on the stale pending row of slack; which was removed); open: slew on 47 pins; port skew 58.2 ps; clock slew 79.7 ps at TT; IR 5.69%; gate-level run testmode; power 49.2 mW; SLVT 5.7%; utilization 54.6%; scan shift passes; +6.7 ps at 0.943 ns
+top_13,c0424bd,dcc_top,grt,,,,,,,,global route with the flow's repair after it; on the tree database in its own folder: repair_design stopped on GRT-0183 (heap underflow in the maze route of core_reset_n[0]) after 29 min 41 s on 4 threads; setting set back
 top_14,2acc943,dcc_top,place,0.0,0.0,,,,,,one copy of the source and target configuration per lane (RTL after freeze; reverted); views of lane_14's final lane
-top_14,2acc943,dcc_top,cts,-78.9,-707.2,-16.6,,,,,22 hold buffers (RSZ-0064: hold repair stopped on setup-critical read port inputs); insertion 711.5 to 849.6 ps at SS, skew 138.1 ps; lanes -5.0 to +6.2 ps
+top_14,2acc943,dcc_top,cts,-78.9,-707.2,-16.6,,,,,22 hold buffers (RSZ-0064: hold repair stopped on setup-critical read port inputs); insertion 711.5 to 849.6 ps at SS; skew 138.1 ps; lanes -5.0 to +6.2 ps
 top_14,2acc943,dcc_top,grt,-608.1,-16326.3,-316.1,0,,,,no overflow in 32 min on 6 threads; 1485074 um; on the global route estimate a reset copy into lane 4's core_rst_n -608.1 ps and the lane copies into cfg_ pins up to -207.2 ps; RTL change reverted
 top_15,98288b5,dcc_top,grt,-19.2,-621.5,-31.7,0,,,,top_13's tree database; global route with M8 at no capacity so that M7 over the lanes stays open (M7 resources 2586889 to 4287508); 1439250 um in 16 min 31 s on 14 threads; estimate at 940 ps read in a session of its own on the same settings
 top_15,98288b5,dcc_top,route,,,,,17217,,,first detailed route pass at 90% after 1 h 03 min on 14 threads (23.7 GB); stopped before the pass ended

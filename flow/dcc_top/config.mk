@@ -101,6 +101,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
+# Clock leaves (flow/dcc_top/clock_leaves.tcl): at most this many registers
+# within this span (um) a leaf, driven by a copy of their clock gate or by a
+# buffer.
+export TOP_CLOCK_LEAF_LIMIT = 16
+export TOP_CLOCK_LEAF_SPAN = 40
+export TOP_CLOCK_LEAF_GATE = ICGx4_ASAP7_75t_L
+export TOP_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_LANE_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 # Build the tree of LVT buffers, 100 um apart, on compact clusters
 # With the stock settings the tree took 9 to 10 RVT buffers about 30 um apart
 # from the root to each leaf cluster, and clusters of clock gates up to 523 um

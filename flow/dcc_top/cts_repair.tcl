@@ -50,6 +50,82 @@ set median [register_median $lane_clock]
 set target [expr { $median - $insertion }]
 puts [format "Lane clock: register median %.1f, insertion %.1f, target %.1f" $median $insertion $target]
 
+# Delay the top's tree behind the lanes' branches
+# With clock leaves the top's tree is shallow (register median about 600 ps
+# at SS), and the lanes, whose own insertion is about 360 ps, need their
+# clock about 240 ps after the port. The west column's lanes lie up to 470 um
+# from the port, and branches from the port or the tree's first buffers
+# reached them up to 108.8 ps late in trial run top_18e2. The
+# tree is therefore moved behind a chain of buffers at the port, long enough
+# that a branch from the port reaches the farthest lane in time; the lanes
+# are tapped on the port's net ahead of the chain, or anywhere in the tree.
+# The planning delay of a branch, 72 ps plus 0.52 ps/um of BUFx12f every
+# 100 um, is the fit of that copy.
+proc lane_branch_plan { length } {
+  return [expr { 72.0 + 0.52 * $length }]
+}
+set block [ord::get_db_block]
+set port_net [lindex $::lane_clock_pins 0 1]
+set port_bterm [lindex [$port_net getBTerms] 0]
+lassign [$port_bterm getFirstPinLocation] found port_x port_y
+set microns [expr { double([$block getDbUnitsPerMicron]) }]
+set port_arrival 0.0
+foreach iterm [$port_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    set port_arrival [expr { max($port_arrival, [get_property [sta_pin $iterm] arrival_max_rise]) }]
+  }
+}
+set latest 0.0
+foreach lane $::lane_clock_pins {
+  lassign [[lindex $lane 0] getAvgXY] found lane_x lane_y
+  set length [expr { (abs($lane_x - $port_x) + abs($lane_y - $port_y)) / $microns }]
+  set latest [expr { max($latest, $port_arrival + [lane_branch_plan $length]) }]
+}
+set need [expr { $latest + 10.0 - $target }]
+puts [format "Lane clock: farthest lane %.1f ps after the port on a branch, target %.1f, tree %.1f ps too early" \
+  $latest $target $need]
+if { $need > 0 } {
+  set chain_master [[ord::get_db] findMaster $::env(TOP_LANE_BRANCH_BUFFER)]
+  set tree_net [odb::dbNet_create $block "[$port_net getName]_tree"]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $tree_net
+    }
+  }
+  # One stage at a time, measured, until the median has moved far enough:
+  # the port drives the first stage, and the last drives the tree.
+  set stages 0
+  set last "NULL"
+  set start_median $median
+  while { $median - $start_median < $need && $stages < 40 } {
+    set stage [odb::dbInst_create $block $chain_master "clkbuf_tree_delay_$stages"]
+    $stage setLocation [expr { round($port_x) }] [expr { round($port_y) }]
+    $stage setPlacementStatus PLACED
+    if { $last == "NULL" } {
+      [$stage findITerm A] connect $port_net
+    } else {
+      set link [odb::dbNet_create $block "clknet_tree_delay_$stages"]
+      $link setSigType CLOCK
+      [$last findITerm Y] disconnect
+      [$last findITerm Y] connect $link
+      [$stage findITerm A] connect $link
+    }
+    [$stage findITerm Y] connect $tree_net
+    set last $stage
+    incr stages
+    estimate_parasitics -placement
+    set median [register_median $lane_clock]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set median [register_median $lane_clock]
+  set target [expr { $median - $insertion }]
+  puts [format "Lane clock: %d buffers ahead of the tree; register median %.1f, target %.1f" \
+    $stages $median $target]
+}
+
 # Find the buffer cells
 set buffer_cells {}
 foreach cell [get_lib_cells */*] {
@@ -81,7 +157,12 @@ while { [llength $nets] } {
     lappend nets [$output getNet]
   }
 }
-set master [[ord::get_db] findMaster [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]]
+# The branches are built of the tree's root buffer. With clock leaves the
+# tree is shallow, and the lanes, which need their clock a lane insertion
+# delay ahead of the register median, are tapped high in it and far from
+# their pins; branches of the tree's most common buffer (BUFx6f) then missed
+# their target by up to 148.8 ps in trial run top_18e1.
+set master [[ord::get_db] findMaster $::env(TOP_LANE_BRANCH_BUFFER)]
 puts "Lane clock: [llength $taps] tap points, branches of [$master getName]"
 
 # Tap each lane
@@ -92,12 +173,17 @@ puts "Lane clock: [llength $taps] tap points, branches of [$master getName]"
 # time with a delay fitted to the first branches, and against the median that
 # the branches' placement leaves.
 set spacing [expr { 100 * [$block getDbUnitsPerMicron] }]
-proc tap_lanes { taps target base slope master spacing } {
+proc tap_lanes { taps targets base slope master spacing {only {}} } {
   set block [ord::get_db_block]
   set microns [expr { double([$block getDbUnitsPerMicron]) }]
   set branches {}
-  set index 0
+  set index -1
   foreach lane $::lane_clock_pins {
+    incr index
+    if { [llength $only] && [lsearch -exact -integer $only $index] < 0 } {
+      continue
+    }
+    set target [lindex $targets [expr { [llength $targets] > 1 ? $index : 0 }]]
     set iterm [lindex $lane 0]
     lassign [$iterm getAvgXY] found lane_x lane_y
     set best {}
@@ -138,7 +224,6 @@ proc tap_lanes { taps target base slope master spacing } {
     lappend branches [list $iterm $buffers [expr { $length / $microns }] $arrival]
     puts [format "Lane clock: %s tapped at %s (%.1f), %.0f um with %d buffers" \
       [get_full_name [sta_pin $iterm]] $name $arrival [expr { $length / $microns }] $stages]
-    incr index
   }
   detailed_placement
   estimate_parasitics -placement
@@ -181,7 +266,51 @@ puts [format "Lane clock: branch delay fitted as %.1f ps plus %.3f ps/um; regist
 foreach branch $branches {
   untap_lane $branch
 }
-tap_lanes $taps $target $base $slope $master $spacing
+# The second tapping aims 15 ps early, and each lane more than 5 ps early
+# is then padded (below): the fitted delay leaves single lanes up to 42 ps
+# off where branches are long (trial run top_18e3), and a pad can only
+# delay a lane.
+set branches [tap_lanes $taps [expr { $target - 15.0 }] $base $slope $master $spacing]
+
+# Pad each early lane
+# Buffers of the branch's kind go in at the lane's pin one at a time, each
+# measured, while the lane is more than 5 ps early and the next buffer would
+# not take it past the target by more than it is early now; at most six.
+proc pad_lane { iterm master name } {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set pad [odb::dbInst_create $block $master $name]
+  $pad setLocation [expr { round($x) }] [expr { round($y) }]
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$pad findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  return $pad
+}
+set median [register_median $lane_clock]
+set target [expr { $median - $insertion }]
+set padded 0
+foreach lane $::lane_clock_pins {
+  set iterm [lindex $lane 0]
+  set step 10.0
+  for { set stage 0 } { $stage < 6 } { incr stage } {
+    set miss [expr { [get_property [sta_pin $iterm] arrival_max_rise] - $target }]
+    if { $miss >= -5.0 || $step > 2.0 * -$miss } {
+      break
+    }
+    set pad [pad_lane $iterm $master "clkbuf_lane_pad_$padded"]
+    incr padded
+    estimate_parasitics -placement
+    set step [expr { [get_property [sta_pin $iterm] arrival_max_rise] - $target - $miss }]
+  }
+}
+puts "Lane clock: $padded pad buffers"
+detailed_placement
+estimate_parasitics -placement
 
 # Report the lane arrivals
 proc report_lane_arrivals { clock insertion } {
@@ -252,6 +381,13 @@ puts "Clock tree: $fixed buffers kept out of repair"
 # The platform bars every xp cell, the HB delay cells among them, and hold
 # repair then builds long chains of BUFx2.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+# Repair the nets of the clock gates' copies
+# The leaf copies share their gate's enable and test enable nets, which then
+# reach several times as many pins as after placement's repair; run top_17,
+# whose repair after placement was the last, left 471 test enable pins of its
+# gate copies over the slew limit (1.51 ns at SS). Clock nets are left alone.
+repair_design_helper
 
 # Repair setup and hold
 # The channels are cleared again before legalizing, since run top_17's tree

@@ -26,54 +26,25 @@ foreach pin $::lane_clock_pins {
 }
 puts "Clock tree: [llength $::lane_clock_pins] lane clock pins taken off"
 
-# Split large clock gates
-# Most gates drive 128 flops spread over a strip up to 260 um long, and their
-# subtrees then clock the gate about 280 ps before the flops that drive its
-# enable. Each copy takes a compact group of at most 32 flops
-# (flow/common/clock_gate_split.tcl).
-source $::env(TOP_FLOW_DIR)/../common/clock_gate_split.tcl
-split_clock_gates 32
-
-# Split the ungated registers by region
-# The registers stand in three places: the west strip, the channel between the
-# lane columns and the east strip. One tree over the whole die runs most of its
-# branches over the lanes, where no register stands, and reached the read port
-# registers by long leaf wires, up to 116.5 ps after the register mean (run
-# top_11). Each region gets a buffer at the centre of its registers, whose net
-# the tree builder then clocks with a tree of its own. The clock gates stay on
-# the root's net: moved into the regions too, the channel's gates were clocked
-# 470 ps before the register that drives their enables (run top_12).
-set lanes [lmap inst [$block getInsts] { expr { [$inst isBlock] ? $inst : [continue] } }]
-set west_edge [tcl::mathfunc::min {*}[lmap lane $lanes { [$lane getBBox] xMin }]]
-set east_edge [tcl::mathfunc::max {*}[lmap lane $lanes { [$lane getBBox] xMax }]]
-set core_net [[$block findBTerm core_clk] getNet]
-set regions {west {} centre {} east {}}
-foreach iterm [$core_net getITerms] {
-  if { ![$iterm isInputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-    continue
+# Clock leaves
+# Every register gets a leaf cell of its own group (config.mk gives the
+# group's size and span): a copy of its clock gate, or a buffer if it is
+# ungated, and the tree is built to the leaf cells only
+# (flow/dcc_top/clock_leaves.tcl). This replaces the split of each gate into
+# copies of 32 flops with subtrees of their own, and the three region trees
+# of the ungated registers, whose port registers reached their clock 109.3 ps
+# before the register mean in run top_17's sign-off.
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
+set leaf_nets [build_clock_leaves $::env(TOP_CLOCK_LEAF_LIMIT) $::env(TOP_CLOCK_LEAF_SPAN) \
+  $::env(TOP_CLOCK_LEAF_GATE) $::env(TOP_CLOCK_LEAF_BUFFER)]
+# The tree builder of this OpenROAD has no -skip_nets. Given the clock ports'
+# nets with -clk_nets, it builds no tree behind a clock gate or a buffer on
+# them, so the leaf nets stay as they are.
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend root_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
   }
-  set box [[$iterm getInst] getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set region [expr { $x < $west_edge ? "west" : ($x > $east_edge ? "east" : "centre") }]
-  dict lappend regions $region [list $x $y $iterm]
 }
-set region_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-dict for {region sinks} $regions {
-  if { [llength $sinks] == 0 } {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $region_master "clkbuf_region_$region"]
-  [$buffer findITerm A] connect $core_net
-  set net [odb::dbNet_create $block "core_clk_$region"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach sink $sinks {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  clock_gate_centre $buffer $sinks
-  puts "Clock regions: $region [llength $sinks] sinks"
-}
-detailed_placement
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$root_nets}"
+puts "Clock tree: trees on $root_nets only, [llength $leaf_nets] leaf nets below them"

@@ -108,6 +108,7 @@ export TOP_CLOCK_LEAF_LIMIT = 16
 export TOP_CLOCK_LEAF_SPAN = 40
 export TOP_CLOCK_LEAF_GATE = ICGx4_ASAP7_75t_L
 export TOP_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_CLOCK_SINK_BUFFER = BUFx6f_ASAP7_75t_L
 export TOP_LANE_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 # Build the tree of LVT buffers, 100 um apart, on compact clusters
 # With the stock settings the tree took 9 to 10 RVT buffers about 30 um apart

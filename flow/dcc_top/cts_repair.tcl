@@ -6,6 +6,59 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Give every leaf cell a sink buffer
+# The tree builder leaves a few leaf cells on the nets of its upper levels,
+# without the sink buffer that the others have; in trial run top_18e5 the
+# earliest register hung on such a gate copy of the west strip, on a
+# fourth-level net, at 626.3 ps against a median of 810.6 ps. Each such
+# leaf cell gets a sink buffer of its own.
+proc leaf_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return [$pin getInst]
+    }
+  }
+  return "NULL"
+}
+set block [ord::get_db_block]
+set sink_master [[ord::get_db] findMaster $::env(TOP_CLOCK_SINK_BUFFER)]
+set lifted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cell [[$inst getMaster] getName]
+  if { [string match ICG* $cell] } {
+    set input [$inst findITerm CLK]
+  } elseif { [string match clkleaf_* $name] } {
+    set input [$inst findITerm A]
+  } else {
+    continue
+  }
+  set driver [leaf_driver $input]
+  if { $driver == "NULL" || [string match clkbuf_leaf_* [$driver getName]]
+       || ![string match clkbuf_* [$driver getName]] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $sink_master "clkbuf_sink_$lifted"]
+  lassign [$input getAvgXY] found x y
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$input getNet]
+  set net [odb::dbNet_create $block "clknet_sink_$lifted"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  incr lifted
+}
+puts "Clock tree: $lifted leaf cells on upper tree levels given a sink buffer"
+if { $lifted } {
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Read the lane insertion delay

@@ -112,3 +112,16 @@ top_17,6c4988d,dcc_top,grt,,,,0,,,,no overflow; 1492747 um in 9 min 42 s on 8 th
 top_17,6c4988d,dcc_top,route,,,,,699,,,six passes on 14 threads in 4 h 4 min (24680 4600 3381 1050 729 699); 653 in the collect block bin x 660-680 y 100-120 um beside 41 clock gate copies and 157 BUFx12f; 0 antenna violations
 top_17,6c4988d,dcc_top,signoff,-22.0,-408,-36.5,,699,10542,52865,final stage without the ECO; SIGNOFF FAIL with 18 groups passing (grid and macros fail only on their stale pending rows); hold -26.7 ps at FF; port skew 109.3 ps; drop 3.37% VDD and 3.60% VSS; 64 DRC markers and 31 shorts all in the collect bin; flat timing between registers -22.0 ps setup and -36.5 ps hold at SS; -59.0 ps at 943 ps; area and cells are standard cells without taps and fill
 top_16e1,798bfe2,dcc_top,eco probe,-95.0,-25189.1,-9.5,,,,,one-thread probe of the ECO's repair (flow/common/eco.tcl up to its detailed route) on run top_16's routed top at 940 ps; 642 threshold swaps took setup from -101.6 ps; hold repair reached +5.0 ps on its own estimate and -9.5 ps with the old SPEF read again; 5 scan enable nets over the slew limit after chaining; no route and no database written
+lane_18,2930ad5,dcc_lane,place,3.9,0.0,,,,,,lane rebuilt from the checkout on a new machine with the flow of lane_17 unchanged; lane_17 read 5.1 ps
+lane_18,2930ad5,dcc_lane,cts,-0.1,-0.1,5.0,,,,,as lane_17
+lane_18,2930ad5,dcc_lane,grt,,,,0,,,,608105 um (lane_17: 606867 um)
+lane_18,2930ad5,dcc_lane,route,,,,0,0,,,10 passes in 1 h 20 min on 8 threads (24140 4781 3946 320 42 40 23 1 1 0); lane_17 took 8 passes in 46 min
+lane_18,2930ad5,dcc_lane,eco,-11.6,-15.6,3.6,,0,,,own extraction at 940 ps: -170.3 ps before; 2120 threshold swaps; 33 buffers chained on 26 nets; 20 hold buffers; first pass tried three times after DRT-1231 (two nets taken up); final stage and views written; sign-off not run
+top_18e1,2930ad5,dcc_top,cts,-143.5,-33670.1,-0.9,,,,,trial tree on a trial placement against views of lane_18's placement and tree stage: clock leaves of 8 registers (ICGx2) without span limit or delay chain; lanes -10.9 to +148.8 ps from the register median; 739 hold buffers; runs/top_18_clock_leaves.rst
+top_18e2,2930ad5,dcc_top,cts,,,,,,,,as e1 with leaves within 15 um: 4054 gate copies; repair did not settle (-125 to -181 ps at gate copies' enables); stopped
+top_18e3,2930ad5,dcc_top,cts,-99.6,-1210.2,-4.9,,,,,leaves of 16 registers within 40 um (ICGx4) and a 13-stage BUFx12f chain ahead of the tree; lanes -40.9 to +37.6 ps; 2023 hold buffers; global route no overflow 1471798 um
+top_18e4,2930ad5,dcc_top,cts,-135.3,-58568.9,-149.4,,,,,as e3 with leaves of 8 within 25 um (ICGx2); 3405 hold buffers
+top_18e5,c9d2382,dcc_top,cts,-95.0,-1413.1,-0.9,,,,,as e3 with lane taps 15 ps early and measured pad buffers; lanes -8.5 to +29.4 ps; 1821 hold buffers
+top_18e6,2a4bec1,dcc_top,cts,-80.2,-1270.3,-0.9,0,,,,as e5 with a sink buffer for 9 leaf cells on upper tree levels; 1815 hold buffers; global route no overflow 1471159 um
+top_18,2a4bec1,dcc_top,place,0.0,0.0,,,,,,top built from synthesis on lane_18's final views with the clock leaf flow; 23 logic cells moved out of the channel keep-outs after global placement
+top_18,2a4bec1,dcc_top,cts,-133.8,-1028.5,-43.2,,,,,first tree stage: 1107 gate copies and 144 leaf buffers; 12 chain stages; lanes -5.4 to +13.0 ps; port budgets still from the mean before the chain (worst hold rd_data[216] into u_ingress.port_data[216] -45.4 ps); hold repair stopped after 60 buffers; global route stopped; stage run again with the constraints read after the chain

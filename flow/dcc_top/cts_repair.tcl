@@ -440,6 +440,16 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 # reach several times as many pins as after placement's repair; run top_17,
 # whose repair after placement was the last, left 471 test enable pins of its
 # gate copies over the slew limit (1.51 ns at SS). Clock nets are left alone.
+# Read the constraints again
+# The port budgets count from the register mean at the moment the
+# constraints are read, and the chain ahead of the tree (above) moves it by
+# about 180 ps afterwards. Repaired against the old mean, run top_18's first
+# tree stage left input port paths at -45.4 ps of hold (rd_data[216] into
+# u_ingress.port_data[216]) and stopped its hold repair after 60 buffers.
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 repair_design_helper
 
 # Repair setup and hold

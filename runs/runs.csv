@@ -124,4 +124,5 @@ top_18e4,2930ad5,dcc_top,cts,-135.3,-58568.9,-149.4,,,,,as e3 with leaves of 8 w
 top_18e5,c9d2382,dcc_top,cts,-95.0,-1413.1,-0.9,,,,,as e3 with lane taps 15 ps early and measured pad buffers; lanes -8.5 to +29.4 ps; 1821 hold buffers
 top_18e6,2a4bec1,dcc_top,cts,-80.2,-1270.3,-0.9,0,,,,as e5 with a sink buffer for 9 leaf cells on upper tree levels; 1815 hold buffers; global route no overflow 1471159 um
 top_18,2a4bec1,dcc_top,place,0.0,0.0,,,,,,top built from synthesis on lane_18's final views with the clock leaf flow; 23 logic cells moved out of the channel keep-outs after global placement
-top_18,2a4bec1,dcc_top,cts,-133.8,-1028.5,-43.2,,,,,first tree stage: 1107 gate copies and 144 leaf buffers; 12 chain stages; lanes -5.4 to +13.0 ps; port budgets still from the mean before the chain (worst hold rd_data[216] into u_ingress.port_data[216] -45.4 ps); hold repair stopped after 60 buffers; global route stopped; stage run again with the constraints read after the chain
+top_18,2a4bec1,dcc_top,cts,-133.8,-1028.5,-43.2,,,,,first tree stage: 1107 gate copies and 144 leaf buffers; 12 chain stages; lanes -5.4 to +13.0 ps; worst hold on read port paths (rd_data[216] into u_ingress.port_data[216] -45.4 ps) whose reference pin arrives at 478.1 ps; hold repair stopped after 60 buffers
+top_18,713a615,dcc_top,cts,-132.4,-1103.7,-43.8,,,,,stage run again with the constraints read after the chain: unchanged (61 hold buffers; worst hold -44.9 ps on the read port paths); cause not read; global route started and not finished

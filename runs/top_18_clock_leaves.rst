@@ -96,19 +96,21 @@ M5.
 - Global route of e3 (6 threads): no overflow, 1,471,798 um (run
   ``top_17``: 1,492,747 um).
 
-A fault of trials e3 to e6, found in run ``top_18``'s first tree stage:
-the constraints set the port budgets from the register mean at the moment
-they are read, at the start of the tree's repair script, and the chain
-ahead of the tree then moved the mean by about 180 ps. Those trials were
-repaired against port budgets about 180 ps early, so their setup, hold and
-hold buffer figures include port paths timed wrongly. In run ``top_18``
-(lane_18's final views, commit ``2a4bec1``) the first tree stage ended at
--133.8 ps setup (TNS -1,028.5 ps) and -43.2 ps hold, the worst hold on
-input port paths (``rd_data[216]`` into ``u_ingress.port_data[216]``,
--45.4 ps), with hold repair stopped after 60 buffers; its lanes stood
--5.4 to +13.0 ps from the register median (12 chain stages, 22 pad
-buffers). The constraints are now read again after the chain, before the
-repair.
+Run ``top_18`` (lane_18's final views, commit ``2a4bec1``): placed at
+0.0 ps, its first tree stage ended at -133.8 ps setup (TNS -1,028.5 ps)
+and -43.2 ps hold, with lanes -5.4 to +13.0 ps from the register median
+(12 chain stages, 22 pad buffers). The worst hold paths run from the read
+port into its registers (``rd_data[216]`` into
+``u_ingress.port_data[216]``, -45.4 ps), whose input delay counts from the
+constraints' reference pin at the clock's mean arrival, 478.1 ps, while
+the registers arrive at about 601 ps; hold repair stopped after 60
+buffers (RSZ-0064). Reading the constraints again after the chain
+(commit ``713a615``) did not change it: the stage run again ended at
+-132.4 ps, TNS -1,103.7 ps and -43.8 ps hold (61 hold buffers; worst
+-44.9 ps on the same kind of path). Why the reference stands some 330 ps
+ahead of the register median has not been read; global route of that
+stage was started and not finished in this pass. The trials e3 to e6
+carry the same kind of port paths.
 
 Not known yet: whether the detailed route converges (judged only by a
 detailed route), the figures on a routed lane's views, and the clock pin

@@ -441,11 +441,13 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 # whose repair after placement was the last, left 471 test enable pins of its
 # gate copies over the slew limit (1.51 ns at SS). Clock nets are left alone.
 # Read the constraints again
-# The port budgets count from the register mean at the moment the
-# constraints are read, and the chain ahead of the tree (above) moves it by
-# about 180 ps afterwards. Repaired against the old mean, run top_18's first
-# tree stage left input port paths at -45.4 ps of hold (rd_data[216] into
-# u_ingress.port_data[216]) and stopped its hold repair after 60 buffers.
+# The port budgets count from a reference pin at the clock's mean arrival,
+# chosen when the constraints are read, and the chain ahead of the tree
+# (above), the lane taps and the pads are added after the first reading; the
+# budgets are taken again from the tree as built. In run top_18 this did not
+# change the input port paths' hold misses (-45.4 ps before, -44.9 ps after,
+# rd_data into u_ingress.port_data, with the reference arriving at 478.1 ps
+# against a register median of 812.0 ps); their cause is not yet read.
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -41,7 +41,18 @@ its whole sign-off run ends `SIGNOFF FAIL` with 18 groups passing
 now reach the top's grid and every tree buffer has its supply, so the grid
 and macro checks pass (they fail only on their stale pending rows, since
 removed). Setup is -22.0 ps and hold -36.5 ps at 0.980 ns, and the ECO stage,
-the top's 1.06 GHz revision and a clean route are still to come. Bench
+the top's 1.06 GHz revision and a clean route are still to come. In the
+latest pass the machine was replaced: the lane was built again from the
+checkout with its flow unchanged (run `lane_18`, to its final stage and
+views; its figures differ slightly from run `lane_17`'s and it has had no
+sign-off run), and the top's clock tree was rebuilt around clock leaves
+(commits `c9d2382` and `2a4bec1`, `runs/top_18_clock_leaves.rst`), which
+take the clock gate copies' subtrees out of the collect block where run
+`top_17`'s router violations lay. Run `top_18` builds the top on
+`lane_18`'s views with that tree: placed at 0.0 ps, its tree stage ends at
+-132.4 ps setup and -43.8 ps hold, the hold misses on the read port's
+input paths, whose budget reference pin arrives some 330 ps before the
+register median (not yet explained); it is not routed. Bench
 figures come from commit `075be6c`; flow figures name their run in `runs/`,
 whose table gives the commit of each.
 
@@ -94,7 +105,30 @@ one copy of the source and target configuration per lane for run `top_13`'s
 pins and -608.1 ps into a lane's `core_rst_n` (`runs/top_14_lane_copies.rst`);
 the RTL is that of `075be6c`.
 
-Found and fixed in this pass (`runs/top_17_route.rst`,
+Changed with run `top_18` (`runs/top_18_clock_leaves.rst`), judged so far at
+the tree stage and global route only:
+
+- The top's clock tree ends at clock leaves: every register hangs on a
+  leaf cell of its own group of at most 16 registers within 40 um, a copy
+  of its clock gate (ICGx4) or a BUFx4f, and the tree builder builds no
+  tree below them. Run `top_17` split each gate into copies of 32 flops
+  with subtrees of their own, whose roots met at the same few centres of
+  the bit-sliced collect block, where 653 of its 699 router violations
+  lay. On a trial placement (runs `top_18e1` to `top_18e6`) the densest
+  east-strip bins hold no clump of tree buffers and global route has no
+  overflow; whether the detailed route converges is not yet known.
+- The shallower tree sits behind a measured chain of BUFx12f at the port,
+  so that the lanes, tapped ahead of it, get their clock a lane insertion
+  ahead of the register median; early lanes get pad buffers.
+- Leaf cells that the tree builder left on its upper levels get a sink
+  buffer; `repair_design` now runs after the tree for the nets that the
+  gate copies share; the constraints are read again after the chain.
+- Open with it: run `top_18`'s tree stage on the final lane views misses
+  hold by 43.8 ps on the read port's input paths (their budget's reference
+  pin arrives at 478.1 ps, the registers at about 601 ps), and its hold
+  repair stops after 61 buffers.
+
+Found and fixed with run `top_17` (`runs/top_17_route.rst`,
 `runs/top_17_signoff.rst`):
 
 - The top built on the fixed grid (run `top_17`) closes the grid and macro
@@ -110,7 +144,7 @@ Found and fixed in this pass (`runs/top_17_route.rst`,
   `top_17`'s global placement, where the channels then pass; the flow has
   not run with it).
 
-Found and fixed in the pass before (`runs/top_16_signoff.rst`):
+Found and fixed with run `top_16`'s sign-off (`runs/top_16_signoff.rst`):
 
 - The lanes' supply pins reached the top's grid nowhere. The lanes had a
   macro grid with M7 straps of their own, counted from each lane's origin,
@@ -134,7 +168,7 @@ Found and fixed in the pass before (`runs/top_16_signoff.rst`):
   stage and sign-off fit in a working session; `make handoff` collects the
   hand-off views of both levels.
 
-The pass before (`runs/top_16_route.rst`) fixed:
+Fixed with run `top_16`'s route (`runs/top_16_route.rst`):
 
 - The sign-off tool once failed to start its own first bench run in the
   mutants of a CI run (`prlimit: failed to execute ... Text file busy`, on
@@ -160,7 +194,7 @@ The pass before (`runs/top_16_route.rst`) fixed:
   move beside their chains' end flops after stitching, which comes after the
   pins are placed.
 
-The lane was signed off in the pass before (`runs/lane_17_power_straps.rst`):
+The lane was signed off with run `lane_17` (`runs/lane_17_power_straps.rst`):
 
 - The lane was built again from the checkout on a new machine. With the
   flow of commit `37c832b` (run `lane_16`) placement and the tree gave the
@@ -216,8 +250,8 @@ Open, each listed with its figure in `signoff/pending`:
   violations after six passes, 653 of them in one bin of the collect block,
   where 41 clock gate copies, each placed at the centre of its 32 flops, and
   157 BUFx12f tree buffers stand among 281 flops. The BUFx12f tree changed
-  nothing there; spreading or padding the gate copies is the next change to
-  try. The ECO stage has never run on the top, and with violations left in
+  nothing there; the flow's tree has since been rebuilt around clock
+  leaves (above), not yet routed. The ECO stage has never run on the top, and with violations left in
   that bin each of its detailed route passes would take about 35 minutes.
   Sign-off without the ECO: setup -22.0 ps, hold -36.5 ps at SS and
   -26.7 ps at FF, 471 scan enable pins over the slew limit, port skew

@@ -61,6 +61,19 @@ proc clock_leaf_spot { group } {
   return [lrange $best 1 2]
 }
 
+# Drive a group's registers from a leaf cell's output pin, on a new clock net
+proc clock_leaf_drive { leaf pin net_name group } {
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  $net setSigType CLOCK
+  [$leaf findITerm $pin] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
 proc clock_leaf_place { inst group } {
   lassign [clock_leaf_spot $group] x y
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
@@ -118,14 +131,7 @@ proc build_clock_leaves { limit span gate_master buffer_master } {
         foreach pin {CLK ENA SE} {
           [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block "${name}_gclk"]
-        $net setSigType CLOCK
-        [$leaf findITerm GCLK] connect $net
-        foreach sink $group {
-          set iterm [lindex $sink 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
+        set net [clock_leaf_drive $leaf GCLK "${name}_gclk" $group]
         incr copies
       }
       clock_leaf_place $leaf $group
@@ -149,14 +155,7 @@ proc build_clock_leaves { limit span gate_master buffer_master } {
         set name "clkleaf_[get_name $clock]_$index"
         set leaf [odb::dbInst_create $block $buffer_cell $name]
         [$leaf findITerm A] connect $root
-        set net [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        [$leaf findITerm Y] connect $net
-        foreach sink $group {
-          set iterm [lindex $sink 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
+        set net [clock_leaf_drive $leaf Y "${name}_net" $group]
         clock_leaf_place $leaf $group
         lappend leaf_nets [$net getName]
         incr index

@@ -7,6 +7,23 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Put a buffer of `master` ahead of one clock input pin, at the pin
+proc insert_clock_buffer { iterm master name } {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set pad [odb::dbInst_create $block $master $name]
+  $pad setLocation [expr { round($x) }] [expr { round($y) }]
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$pad findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  return $pad
+}
+
 # Give every leaf cell a sink buffer
 # The tree builder leaves a few leaf cells on the nets of its upper levels,
 # without the sink buffer that the others have; in trial run top_18e5 the
@@ -43,16 +60,7 @@ foreach inst [$block getInsts] {
        || ![string match clkbuf_* [$driver getName]] } {
     continue
   }
-  set buffer [odb::dbInst_create $block $sink_master "clkbuf_sink_$lifted"]
-  lassign [$input getAvgXY] found x y
-  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$input getNet]
-  set net [odb::dbNet_create $block "clknet_sink_$lifted"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
+  insert_clock_buffer $input $sink_master "clkbuf_sink_$lifted"
   incr lifted
 }
 puts "Clock tree: $lifted leaf cells on upper tree levels given a sink buffer"
@@ -226,17 +234,12 @@ puts "Lane clock: [llength $taps] tap points, branches of [$master getName]"
 # time with a delay fitted to the first branches, and against the median that
 # the branches' placement leaves.
 set spacing [expr { 100 * [$block getDbUnitsPerMicron] }]
-proc tap_lanes { taps targets base slope master spacing {only {}} } {
+proc tap_lanes { taps target base slope master spacing } {
   set block [ord::get_db_block]
   set microns [expr { double([$block getDbUnitsPerMicron]) }]
   set branches {}
-  set index -1
+  set index 0
   foreach lane $::lane_clock_pins {
-    incr index
-    if { [llength $only] && [lsearch -exact -integer $only $index] < 0 } {
-      continue
-    }
-    set target [lindex $targets [expr { [llength $targets] > 1 ? $index : 0 }]]
     set iterm [lindex $lane 0]
     lassign [$iterm getAvgXY] found lane_x lane_y
     set best {}
@@ -277,6 +280,7 @@ proc tap_lanes { taps targets base slope master spacing {only {}} } {
     lappend branches [list $iterm $buffers [expr { $length / $microns }] $arrival]
     puts [format "Lane clock: %s tapped at %s (%.1f), %.0f um with %d buffers" \
       [get_full_name [sta_pin $iterm]] $name $arrival [expr { $length / $microns }] $stages]
+    incr index
   }
   detailed_placement
   estimate_parasitics -placement
@@ -323,27 +327,12 @@ foreach branch $branches {
 # is then padded (below): the fitted delay leaves single lanes up to 42 ps
 # off where branches are long (trial run top_18e3), and a pad can only
 # delay a lane.
-set branches [tap_lanes $taps [expr { $target - 15.0 }] $base $slope $master $spacing]
+tap_lanes $taps [expr { $target - 15.0 }] $base $slope $master $spacing
 
 # Pad each early lane
 # Buffers of the branch's kind go in at the lane's pin one at a time, each
 # measured, while the lane is more than 5 ps early and the next buffer would
 # not take it past the target by more than it is early now; at most six.
-proc pad_lane { iterm master name } {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set pad [odb::dbInst_create $block $master $name]
-  $pad setLocation [expr { round($x) }] [expr { round($y) }]
-  $pad setPlacementStatus PLACED
-  [$pad findITerm A] connect $net
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  [$pad findITerm Y] connect $output
-  $iterm disconnect
-  $iterm connect $output
-  return $pad
-}
 set median [register_median $lane_clock]
 set target [expr { $median - $insertion }]
 set padded 0
@@ -355,7 +344,7 @@ foreach lane $::lane_clock_pins {
     if { $miss >= -5.0 || $step > 2.0 * -$miss } {
       break
     }
-    set pad [pad_lane $iterm $master "clkbuf_lane_pad_$padded"]
+    insert_clock_buffer $iterm $master "clkbuf_lane_pad_$padded"
     incr padded
     estimate_parasitics -placement
     set step [expr { [get_property [sta_pin $iterm] arrival_max_rise] - $target - $miss }]
@@ -435,11 +424,6 @@ puts "Clock tree: $fixed buffers kept out of repair"
 # repair then builds long chains of BUFx2.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
-# Repair the nets of the clock gates' copies
-# The leaf copies share their gate's enable and test enable nets, which then
-# reach several times as many pins as after placement's repair; run top_17,
-# whose repair after placement was the last, left 471 test enable pins of its
-# gate copies over the slew limit (1.51 ns at SS). Clock nets are left alone.
 # Read the constraints again
 # The port budgets count from a reference pin at the clock's mean arrival,
 # chosen when the constraints are read, and the chain ahead of the tree
@@ -452,6 +436,11 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair the nets of the clock gates' copies
+# The leaf copies share their gate's enable and test enable nets, which then
+# reach several times as many pins as after placement's repair; run top_17,
+# whose repair after placement was the last, left 471 test enable pins of its
+# gate copies over the slew limit (1.51 ns at SS). Clock nets are left alone.
 repair_design_helper
 
 # Repair setup and hold

@@ -126,3 +126,4 @@ top_18e6,2a4bec1,dcc_top,cts,-80.2,-1270.3,-0.9,0,,,,as e5 with a sink buffer fo
 top_18,2a4bec1,dcc_top,place,0.0,0.0,,,,,,top built from synthesis on lane_18's final views with the clock leaf flow; 23 logic cells moved out of the channel keep-outs after global placement
 top_18,2a4bec1,dcc_top,cts,-133.8,-1028.5,-43.2,,,,,first tree stage: 1107 gate copies and 144 leaf buffers; 12 chain stages; lanes -5.4 to +13.0 ps; worst hold on read port paths (rd_data[216] into u_ingress.port_data[216] -45.4 ps) whose reference pin arrives at 478.1 ps; hold repair stopped after 60 buffers
 top_18,713a615,dcc_top,cts,-132.4,-1103.7,-43.8,,,,,stage run again with the constraints read after the chain: unchanged (61 hold buffers; worst hold -44.9 ps on the read port paths); cause not read; global route started and not finished
+top_18,713a615,dcc_top,grt,,,,0,,,,no overflow; 1475756 um in 15 min on 14 threads (run top_17: 1492747 um); detailed route not started

@@ -108,8 +108,9 @@ buffers (RSZ-0064). Reading the constraints again after the chain
 (commit ``713a615``) did not change it: the stage run again ended at
 -132.4 ps, TNS -1,103.7 ps and -43.8 ps hold (61 hold buffers; worst
 -44.9 ps on the same kind of path). Why the reference stands some 330 ps
-ahead of the register median has not been read; global route of that
-stage was started and not finished in this pass. The trials e3 to e6
+ahead of the register median has not been read. Global route of that
+stage: no overflow, 1,475,756 um in 15 min on 14 threads (run
+``top_17``: 1,492,747 um); the detailed route has not started. The trials e3 to e6
 carry the same kind of port paths.
 
 Not known yet: whether the detailed route converges (judged only by a

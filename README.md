@@ -52,7 +52,8 @@ take the clock gate copies' subtrees out of the collect block where run
 `lane_18`'s views with that tree: placed at 0.0 ps, its tree stage ends at
 -132.4 ps setup and -43.8 ps hold, the hold misses on the read port's
 input paths, whose budget reference pin arrives some 330 ps before the
-register median (not yet explained); it is not routed. Bench
+register median (not yet explained); its global route has no overflow
+(1,475,756 um) and the detailed route has not started. Bench
 figures come from commit `075be6c`; flow figures name their run in `runs/`,
 whose table gives the commit of each.
 

@@ -51,7 +51,11 @@ Run                Covers
 ``cfgwrite``       TARGET block size and ENABLE changed under traffic
 ``corereset``      core reset in mid-traffic; the 64-cycle window (a tile one
                    cycle inside it dropped, one in the first cycle after it
-                   taken)
+                   taken); STATUS and TILES read back to back through a
+                   1,100-cycle core reset with tiles in flight and on past
+                   the window, each read against the values the core held
+                   in its last 40 cycles (BUSY only from the reset to the
+                   end of the window)
 ``ctlreset``       control reset in mid-traffic; a request in the first cycle
                    after it; in-flight tiles finish
 ``testmode``       both resets with the synchronizers bypassed

@@ -12,6 +12,10 @@ module dcc_top_tb;
   localparam int CAPTURE_WORDS = 1024;
   localparam int QUEUE_DEPTH = 64;
   localparam int ERROR_LIMIT = 8;
+  localparam int STATUS_LAG = 40;
+  localparam int HISTORY_DEPTH = 64;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h00C;
+  localparam logic [11:0] TILES_ADDRESS = 12'h010;
 
   // core program operations
   localparam logic [3:0] CORE_END = 4'd0;
@@ -38,6 +42,7 @@ module dcc_top_tb;
   localparam logic [3:0] CTL_RESET = 4'd6;
   localparam logic [3:0] CTL_REQUEST_IN_RESET = 4'd7;
   localparam logic [3:0] CTL_READ_TILES = 4'd8;
+  localparam logic [3:0] CTL_STATUS_READS = 4'd9;
 
   // expected outcome of a tile
   localparam logic [1:0] TILE_ACCEPT = 2'd0;
@@ -278,6 +283,64 @@ module dcc_top_tb;
     figure_count = 0;
   end
 
+  // status held by the core, one entry a core cycle
+  typedef struct packed {
+    logic ready;
+    logic busy_known;
+    logic busy;
+    logic tiles_known;
+    logic [31:0] tiles;
+  } core_status_t;
+
+  core_status_t status_history [HISTORY_DEPTH];
+  bit core_ready;
+  longint ready_from;
+  longint tile_counted_at;
+  logic [31:0] core_tiles;
+  bit core_tiles_known;
+
+  initial begin
+    foreach (status_history[i]) status_history[i] = '0;
+    core_ready = 1'b0;
+    ready_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    tile_counted_at = -1;
+    core_tiles = '0;
+    core_tiles_known = 1'b1;
+  end
+
+  // A tile is judged in the cycle after its descriptor beat, so TILES counts it from the
+  // second cycle after. A tile that may be either taken or dropped leaves TILES unknown
+  // until the next core reset.
+  task automatic count_tile(input int tile);
+    case (tiles[tile][1:0])
+      TILE_ACCEPT, TILE_EITHER_CONFIG: tile_counted_at = core_cycle + 2;
+      TILE_ACCEPT_OR_DROP: core_tiles_known = 1'b0;
+      default: ;
+    endcase
+  endtask
+
+  // record what the core holds in this cycle
+  // BUSY is taken as known only from the reset's effect to the end of the window after the
+  // release, when no tile is in flight. Elsewhere the bench does not place its edges to the
+  // cycle, so reads there leave BUSY unchecked.
+  task automatic record_status();
+    core_status_t entry;
+    if (core_cycle == reset_hits) begin
+      core_ready = 1'b0;
+      core_tiles = '0;
+      core_tiles_known = 1'b1;
+      tile_counted_at = -1;
+    end
+    if (core_cycle == ready_from) core_ready = 1'b1;
+    if (core_cycle == tile_counted_at) core_tiles++;
+    entry.ready = core_ready;
+    entry.busy_known = !core_ready && reset_hits >= 0 && core_cycle >= reset_hits;
+    entry.busy = 1'b0;
+    entry.tiles_known = core_tiles_known;
+    entry.tiles = core_tiles;
+    status_history[core_cycle % HISTORY_DEPTH] = entry;
+  endtask
+
   function automatic int chunk_length(input logic [15:0] size, input bit block128, input int chunk);
     int length;
     if (!block128) return (int'(size[4 * chunk +: 4]) + 1) * 32;
@@ -487,6 +550,11 @@ module dcc_top_tb;
   bit ctl_is_read;
   int ctl_request_left;
   int ctl_check_from;
+  bit ctl_history;
+  bit ctl_tiles_next;
+  longint ctl_edge_core_cycle;
+  int history_reads;
+  int settled_reads;
 
   initial begin
     ctl_pc = 0;
@@ -499,7 +567,66 @@ module dcc_top_tb;
     ctl_is_read = 1'b0;
     ctl_request_left = 0;
     ctl_check_from = 4;
+    ctl_history = 1'b0;
+    ctl_tiles_next = 1'b0;
+    ctl_edge_core_cycle = 0;
+    history_reads = 0;
+    settled_reads = 0;
   end
+
+  // The read data of an acknowledge comes from the status copy at the rising edge that
+  // starts the acknowledge cycle, so the 40-cycle limit counts back from that edge.
+  always @(posedge ctl_clk) ctl_edge_core_cycle <= core_cycle;
+
+  // check a STATUS or TILES read against what the core held in the last 40 cycles
+  task automatic check_status_read();
+    core_status_t entry;
+    bit matched;
+    bit settled;
+    bit is_tiles;
+    longint first;
+    string name;
+    string got;
+    string value;
+    string last;
+    string held;
+    is_tiles = ctl_addr == TILES_ADDRESS;
+    name = "STATUS";
+    got = $sformatf("%08h", ctl_rdata);
+    if (is_tiles) begin
+      name = "TILES";
+      got = $sformatf("%0d", ctl_rdata);
+    end
+    matched = 1'b0;
+    settled = 1'b1;
+    last = "";
+    held = "";
+    first = (ctl_edge_core_cycle > STATUS_LAG) ? ctl_edge_core_cycle - STATUS_LAG : 0;
+    for (longint cycle = first; cycle <= ctl_edge_core_cycle; cycle++) begin
+      entry = status_history[cycle % HISTORY_DEPTH];
+      if (entry.ready || !entry.busy_known || entry.busy || !entry.tiles_known || entry.tiles != 0)
+        settled = 1'b0;
+      if (is_tiles) begin
+        value = "any";
+        if (entry.tiles_known) value = $sformatf("%0d", entry.tiles);
+        if (!entry.tiles_known || ctl_rdata == entry.tiles) matched = 1'b1;
+      end else begin
+        value = $sformatf("READY %0d BUSY x", entry.ready);
+        if (entry.busy_known) value = $sformatf("READY %0d BUSY %0d", entry.ready, entry.busy);
+        if (ctl_rdata[31:2] == 30'd0 && ctl_rdata[0] == entry.ready &&
+            (!entry.busy_known || ctl_rdata[1] == entry.busy))
+          matched = 1'b1;
+      end
+      if (last == "") held = value;
+      else if (value != last) held = {held, ", ", value};
+      last = value;
+    end
+    history_reads++;
+    if (settled) settled_reads++;
+    if (!matched)
+      fail($sformatf("control cycle %0d (core cycle %0d): read of %s got %s, core held %s in cycles %0d to %0d",
+                     ctl_cycle, ctl_edge_core_cycle, name, got, held, first, ctl_edge_core_cycle));
+  endtask
 
   // core program
   int core_pc;
@@ -577,6 +704,7 @@ module dcc_top_tb;
           end
           if (op[56]) begin
             rd_desc = descriptor;
+            count_tile(tile_count);
             push_tile(tile_count);
             tile_count++;
           end
@@ -599,8 +727,10 @@ module dcc_top_tb;
           core_rst_n = op[0];
           if (!op[0]) begin
             reset_hits = core_cycle + (test_mode ? 1 : 3);
+            ready_from = 64'h7FFF_FFFF_FFFF_FFFF;
             $display("cycle %0d: core reset asserted", core_cycle);
           end else begin
+            ready_from = core_cycle + (test_mode ? 1 : 5) + 64;
             $display("cycle %0d: core reset released", core_cycle);
           end
           core_pc++;
@@ -664,6 +794,7 @@ module dcc_top_tb;
   always @(negedge core_clk) begin
     if (started) begin
       check_write_port();
+      record_status();
       step_core();
       if (core_cycle > core_limit) begin
         $display("ERROR %s: watchdog at cycle %0d, core program at %0d, control program at %0d",
@@ -686,6 +817,8 @@ module dcc_top_tb;
     end else if (ctl_ack && ctl_is_read && ((ctl_rdata ^ ctl_expect) & ctl_mask) != 32'd0) begin
       fail($sformatf("control cycle %0d (core cycle %0d): read of %03h mismatch, expected %08h (mask %08h) got %08h",
                      ctl_cycle, core_cycle, ctl_addr, ctl_expect, ctl_mask, ctl_rdata));
+    end else if (ctl_ack && ctl_history) begin
+      check_status_read();
     end
     if (ctl_waiting && ctl_cycle == ctl_presented + 1) begin
       ctl_waiting = 1'b0;
@@ -704,6 +837,7 @@ module dcc_top_tb;
     ctl_mask = mask;
     ctl_presented = ctl_cycle;
     ctl_waiting = 1'b1;
+    ctl_history = 1'b0;
   endtask
 
   task automatic step_control();
@@ -748,6 +882,19 @@ module dcc_top_tb;
           present(1'b0, op[123:112], '0, accepted_count[31:0], '1);
           ctl_pc++;
           busy = 1'b0;
+        end
+        CTL_STATUS_READS: begin
+          if (core_mark >= int'(op[31:0])) begin
+            $display("control cycle %0d (core cycle %0d): %0d status reads checked, %0d of them while only reset values were held",
+                     ctl_cycle, core_cycle, history_reads, settled_reads);
+            if (settled_reads == 0) fail("no status read fell where only reset values were held");
+            ctl_pc++;
+          end else begin
+            present(1'b0, ctl_tiles_next ? TILES_ADDRESS : STATUS_ADDRESS, '0, '0, '0);
+            ctl_history = 1'b1;
+            ctl_tiles_next = !ctl_tiles_next;
+            busy = 1'b0;
+          end
         end
         CTL_WAIT_MARK: begin
           if (core_mark >= int'(op[31:0])) ctl_pc++;

@@ -46,6 +46,7 @@ CTL_FLAG = 5
 CTL_RESET = 6
 CTL_REQUEST_IN_RESET = 7
 CTL_READ_TILES = 8
+CTL_STATUS_READS = 9
 
 # expected outcome of a tile
 ACCEPT = 0
@@ -59,6 +60,9 @@ EITHER_CONFIG = 3
 CORE_PER_CTL = 6
 WRITE_REACH = 3 * CORE_PER_CTL
 SETTLE = 70
+
+# A core reset held for over 1 us at the 0.98 ns core clock
+LONG_RESET = 1100
 
 
 # tile contents
@@ -300,6 +304,10 @@ class Run:
 
     def read_tiles(self):
         self.ctl_op(CTL_READ_TILES, TILES)
+
+    def status_reads(self, mark):
+        """Read STATUS and TILES in turn, each checked by the bench, until the core reaches mark."""
+        self.ctl_op(CTL_STATUS_READS, arg=mark)
 
     def word(self, value):
         self.data.append(value)
@@ -739,6 +747,24 @@ def run_core_reset():
     segment = run.segment(tiles, offset=100)
     assert segment.starts[:2] == [0, 4] and segment.cycles[4][1] >> 25 & 1
     run.play(segment, at=ready - 4)
+
+    # tiles at one every 4 cycles, then a long core reset with tiles in flight
+    segment = run.segment(workload_tiles(rng, source, 40), offset=0)
+    assert all(b - a == 4 for a, b in zip(segment.starts, segment.starts[1:]))
+    base = run.time
+    first_read = base + segment.starts[24]
+    fall = base + segment.starts[-1] + 4
+    release = fall + LONG_RESET
+    last_read = release + run.release_edges + m.READY_WINDOW + 20
+
+    # STATUS and TILES read back to back from mid-stream to past the window
+    start_mark = run.new_mark()
+    end_mark = run.new_mark()
+    run.ctl_op(CTL_WAIT_MARK, arg=start_mark)
+    run.status_reads(end_mark)
+    run.play(segment, events={first_read: [(CORE_MARK, start_mark)], fall: [(CORE_RESET, 0)],
+                              release: [(CORE_RESET, 1)], last_read: [(CORE_MARK, end_mark)]})
+    assert run.time > run.ready_at
     run.finish()
     run.save()
 

@@ -84,12 +84,16 @@ module dcc_cdc (
   assign answer = request_synced != acknowledge;
 
   // Load the configuration copy and answer
-  // The east column's broadcast takes its own copy of the enable, because its
-  // clock gates stand along the channel between the lane columns, over 300 um
-  // from the west column's.
+  // The core answers every round, in reset too, so that the control side's
+  // status follows the core through a reset. In reset the acknowledge takes
+  // the request, which answers a pending round and leaves a finished one, and
+  // the configuration copy stays disabled until the first answer after the
+  // release. The east column's broadcast takes its own copy of the enable,
+  // because its clock gates stand along the channel between the lane columns,
+  // over 300 um from the west column's.
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= request_synced;
       config_enable <= 1'b0;
       east_config_enable <= 1'b0;
       config_source <= 4'd0;
@@ -102,9 +106,11 @@ module dcc_cdc (
   end
 
   // Hold status for the control side
+  // It changes only with an answer, so it is stable while the control side
+  // samples it. A core in reset reports READY 0, BUSY 0 and TILES 0.
   always_ff @(posedge core_clock) begin
-    if (core_reset_n && answer) begin
-      status_hold <= {core_ready, core_busy, core_tiles};
+    if (answer) begin
+      status_hold <= core_reset_n ? {core_ready, core_busy, core_tiles} : 34'd0;
     end
   end
 

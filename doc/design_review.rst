@@ -6,7 +6,7 @@ specification, in three passes: ordinary operation; limits, errors and mode
 changes; and the budgets. A second reading of the plan added four cases (S1 to
 S4). The first placements changed the plan in three places (P1 to P3), which
 were worked through in the same way. Each row gives the failing case, its severity, the fix now in the
-specification (``doc/spec.rst``) and the test or run that covers it. Bench runs
+Limber-DCC specification and the test or run that covers it. Bench runs
 are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
 ``runs/``.
 

@@ -2,8 +2,8 @@ Limber-DCC integration notes
 ============================
 
 These notes are for you if you place ``dcc_top`` in the copy engine. The ports
-and registers are in the interface document (``doc/interface.rst``), and the
-coding and schedule in the specification (``doc/spec.rst``).
+and registers are in the Limber-DCC interface, and the coding and schedule in
+the Limber-DCC specification.
 
 Connecting the block
 --------------------
@@ -27,15 +27,26 @@ before it has read STATUS.READY as 1 and set CONTROL.ENABLE.
 The register port on the south edge runs on ctl_clk and needs no relation to
 core_clk. Write SOURCE and TARGET before ENABLE. A change of configuration
 applies to tiles whose descriptor comes 64 or more core cycles after the
-write's acknowledge; to change it between two tiles, leave that gap.
+write's acknowledge, counted from the ctl_clk edge that raises ``ctl_ack`` to
+the descriptor beat at the ``rd_`` ports. To change it between two tiles,
+leave that gap.
 
 Clocks and resets
 -----------------
 
 core_clk is 1.02 GHz in the base revision and 1.06 GHz after the timing ECO;
 ctl_clk is 200 MHz. Both resets are asynchronous active-low inputs with their
-own synchronizers inside the block, so you can assert either alone. Hold
-``test_mode`` and ``scan_en`` at 0 in functional use.
+own synchronizers inside the block, so you can assert either alone. After
+power-up, ctl_clk runs with ``ctl_rst_n`` low for at least three cycles before
+``core_rst_n`` rises. Until then the configuration that the core holds is
+undefined.
+
+ctl_clk may stop while core_clk runs, once the control domain has been reset.
+The core keeps its configuration, and STATUS and TILES are refreshed once
+ctl_clk runs again. After a core reset in that time the core drops tiles, or
+takes them with the register file's configuration, until ctl_clk runs.
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 
 Physical views
 --------------

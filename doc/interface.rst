@@ -3,9 +3,9 @@ Limber-DCC interface
 
 This document gives what you see at the ports and registers of ``dcc_top``
 and at the ports of its hardened lane, ``dcc_lane``. The coding, the stream
-format and the schedule behind it are in the specification
-(``doc/spec.rst``). All ports except the ``ctl_`` group are on core_clk.
-Every output is driven from a register.
+format and the schedule behind it are in the Limber-DCC specification. All
+ports except the ``ctl_`` group are on core_clk. Every output is driven from a
+register.
 
 Top-level ports
 ---------------
@@ -52,15 +52,18 @@ follow from the descriptor's. The sender keeps these rules:
 The port has no ready signal. A tile is accepted or dropped whole in the cycle
 after its descriptor beat:
 
-===================================================  ======================
-Condition at the descriptor beat                     Outcome
-===================================================  ======================
-core in reset, or fewer than 64 cycles since the     dropped
-core's registers left reset
-configuration held by the core not enabled           dropped
-otherwise                                            accepted, tile number
-                                                     k, lane k mod N
-===================================================  ======================
+=====================================  =====================================
+Outcome                                Condition at the descriptor beat
+=====================================  =====================================
+dropped                                the core is in reset or in its window,
+                                       which ends with the cycle before the
+                                       one that begins 64 core_clk edges
+                                       after the fifth edge after
+                                       ``core_rst_n`` rises
+dropped                                the configuration held by the core is
+                                       not enabled
+accepted, tile number k, lane k mod N  otherwise
+=====================================  =====================================
 
 A dropped tile gives no write beat and no size code and is not counted. Its
 beats are taken by no lane, except a last beat that an accepted CONT = 1 tile
@@ -108,11 +111,11 @@ The requester raises ``ctl_req`` with ``ctl_we``, ``ctl_addr`` and
 the cycle after ``ctl_req`` is first seen high and lasts one cycle; the
 transfer takes place at the end of that cycle (a write's new value is read
 from the next cycle on). The requester drops ``ctl_req`` or presents the next
-request in the cycle after ``ctl_ack``, so each transfer takes two cycles. A
-request is not accepted while the control domain is in reset, and ``ctl_ack``
-is low then. A request that is pending when the control reset asserts is lost,
-and must be presented again after the reset ends. A request in the first cycle
-after the reset ends is acknowledged in the cycle after it, as usual.
+request in the cycle after ``ctl_ack``, so each transfer takes two cycles.
+During a control reset ``ctl_ack`` is low and no request is accepted
+(Specification, Resets). Requests are accepted from the fifth ctl_clk edge
+after ``ctl_rst_n`` rises. A request held through the release is acknowledged
+in the cycle that begins at that edge.
 
 Clocks, resets and test (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,49 +150,62 @@ Address  Name        Type  Reset     Fields
 0x008    TARGET      RW    0         the same fields, for the output
 0x00C    STATUS      RO    0         [0] READY: the core is out of reset and
                                      past its 64-cycle window;
-                                     [1] BUSY: a tile is in flight
+                                     [1] BUSY: an accepted tile has not yet
+                                     been written in full, from the cycle
+                                     after its descriptor beat to its last
+                                     write beat
 0x010    TILES       RO    0         accepted tiles since the core reset,
                                      modulo 2^32
 =======  ==========  ====  ========  =======================================
 
 STATUS and TILES are copies that the handshake loop refreshes about every
-20 ns; they reset to 0 with the control domain and are refreshed from the core
-after that.
+20 ns. After a control reset they may read 0 until 12 ctl_clk cycles after
+``ctl_rst_n`` rises. Later reads follow the rule in Cases where requests meet.
 
 Cases where requests meet
 -------------------------
 
-=====================================================  ====================
-Case                                                   Outcome
-=====================================================  ====================
-a register write while tiles are in flight             tiles in flight keep
-                                                       the configuration
-                                                       latched when their
-                                                       lane took them
-a tile 64 or more core cycles after a write's          uses the new value
-acknowledge
-a tile less than 64 core cycles after a write's        old or new value,
-acknowledge                                            order free; one
-                                                       whole configuration
-ENABLE cleared while tiles are in flight               those tiles are
-                                                       written in full
-a read of TILES or STATUS while they change            a value that the
-                                                       core held at most
-                                                       40 core cycles
-                                                       before the
-                                                       acknowledge, order
-                                                       free
-a write and a read of one register, back to back       the read returns the
-                                                       written value
-descriptors at the minimum spacing of 4 cycles         all accepted tiles
-                                                       written, each at
-                                                       t_k + 91
-a beat shared by two tiles (CONT = 1)                  both lanes take it
-a tile in the 64-cycle window after a core reset       dropped
-a tile in the first cycle after the window             accepted if enabled
-a request in the first cycle after the control reset   acknowledged in the
-ends                                                   next cycle
-=====================================================  ====================
+====================================================  ========================
+Case                                                  Outcome
+====================================================  ========================
+a register write while tiles are in flight            tiles in flight keep the
+                                                      configuration latched
+                                                      when their lane took
+                                                      them
+a write, then a tile 64 or more core cycles later     the tile uses the new
+                                                      value
+a write, then a tile less than 64 core cycles later   old or new value, order
+                                                      free; one whole
+                                                      configuration
+ENABLE cleared while tiles are in flight              those tiles are written
+                                                      in full
+a read of TILES or STATUS while they change           a value that the core
+                                                      held at most 40 core
+                                                      cycles before the
+                                                      acknowledge, order free.
+                                                      A read never returns an
+                                                      older value than an
+                                                      earlier read, except
+                                                      across a reset.
+a write and a read of one register, back to back      the read returns the
+                                                      written value
+descriptors at the minimum spacing of 4 cycles        all accepted tiles
+                                                      written, each at
+                                                      t_k + 91
+a beat shared by two tiles (CONT = 1)                 both lanes take it
+a tile in the 64-cycle window after a core reset      dropped
+a tile in the first cycle after the window            accepted if enabled
+a request held through the release of ``ctl_rst_n``   requests are accepted
+                                                      from the fifth ctl_clk
+                                                      edge after
+                                                      ``ctl_rst_n`` rises, and
+                                                      this one is acknowledged
+                                                      in the cycle that begins
+                                                      at that edge
+====================================================  ========================
+
+The 64 core cycles after a write are counted from the ctl_clk edge that raises
+``ctl_ack`` to the descriptor beat at the ``rd_`` ports.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,10 +217,12 @@ Reset                         Outcome
                               ``wr_size_valid`` are low from the third
                               core_clk edge after the reset falls and stay
                               low until the next accepted tile's chunk
-                              cycles; registers keep their values; TILES
-                              reads 0 once refreshed; the core takes no tile
-                              in the 64 cycles after its registers leave
-                              reset, then takes tiles again with the
+                              cycles; registers keep their values; STATUS
+                              reads READY 0 and BUSY 0, and TILES reads 0,
+                              from at most 40 core cycles after the reset
+                              takes effect until the core's window after the
+                              release ends; the core takes no tile in its
+                              window, then takes tiles again with the
                               register file's configuration
 ``ctl_rst_n`` alone           registers return to their reset values (so
                               ENABLE is 0); the core finishes the tiles it

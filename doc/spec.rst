@@ -9,7 +9,7 @@ original coded tiles back. The block is built in ASAP7 as a top level,
 ``dcc_top``, that holds eight identical hardened lanes, ``dcc_lane``. This
 document is the plan of record: the coding, the stream format, the cycle-exact
 schedule, the floorplan, the clocks and the power grid. The ports and registers
-are specified in the interface document (``doc/interface.rst``).
+are specified in the Limber-DCC interface.
 
 Coding
 ------
@@ -418,11 +418,16 @@ loads a holding register with the whole register set and toggles its request;
 the core side sees the synchronized request change, loads its configuration
 copy from the holding register, loads a status holding register and toggles
 its acknowledge; the control side sees the acknowledge arrive, loads the
-status registers and starts again. Both toggles reset to zero with their own
-domain, and the loop restarts by itself after a reset of either side, since
+status registers and starts again. The request resets to zero with the
+control domain, and the loop restarts by itself after a control reset, since
 the core side answers any difference between request and acknowledge. The
-holding registers change only while request and acknowledge agree, so every
-captured word is stable for at least two cycles of the capturing clock.
+core side answers in reset too. Its acknowledge then takes the synchronized
+request and its status holding register takes READY 0, BUSY 0 and TILES 0, so
+the status registers follow the core through a core reset, while the
+configuration copy keeps its disabled default until the first answer after
+the release. Each holding register is loaded with its own side's toggle and
+not again until the other side has answered, so every captured word is stable
+for at least two cycles of the capturing clock.
 
 A round takes at most three ctl_clk cycles on the control side and three
 core_clk cycles on the core side, under 20 ns at the functional clocks. A
@@ -440,22 +445,32 @@ gives a release synchronous to its clock; two plain flip-flops follow, so that
 the functional registers, which have synchronous resets, see both assertion
 and release on clock edges. A functional register is therefore in reset from
 the third clock edge after the reset falls, and leaves reset on the fifth
-clock edge after it rises. test_mode bypasses the four stages.
+clock edge after it rises. test_mode bypasses the four stages. After
+power-up, ctl_clk runs with ``ctl_rst_n`` low for at least three cycles before
+``core_rst_n`` rises. Until then the configuration that the core holds is
+undefined.
 
 A core reset drops every tile in flight and holds the write port idle
 (``wr_valid`` low). The register file keeps its contents. The core's copy of
 the configuration returns to its default, which is disabled, and the loop
-sends the register set again. The core takes a tile only from the 64th core cycle after its functional
-registers leave reset, and only if the configuration then held is enabled.
-The first transfer lands within 40 core cycles of the release while ctl_clk
-runs and the control domain is out of reset, so the window is the same every
-time.
+sends the register set again. The core's window after the reset ends with the
+cycle before the one that begins 64 core_clk edges after the fifth edge after
+``core_rst_n`` rises, the edge on which its functional registers leave reset.
+The core takes a tile only after the window, and only if the configuration
+then held is enabled. The first transfer lands within 40 core cycles of the
+release while ctl_clk runs and the control domain is out of reset, so the
+window is the same every time.
 
 A control reset returns the registers to their defaults, which disable the
-block. The core finishes the tiles it has taken and takes no new one until it
-is enabled again. While a reset is asserted, ``ctl_ack`` is low and no request
-is accepted. ``wr_valid`` is low while the core domain is in reset, and the
-read port takes no tile then.
+block. The core keeps taking tiles during the reset and writes each in full
+with the configuration that it holds, until the reset's register set with
+ENABLE 0 lands within 64 core cycles of the release. The configuration held
+through a control reset is a register set from before it. A write
+acknowledged less than 64 core cycles before ``ctl_rst_n`` falls may be
+missing from it. ``ctl_ack`` is low from the third ctl_clk edge after
+``ctl_rst_n`` falls to the fifth after it rises. A request acknowledged before
+the third edge is lost with the registers. ``wr_valid`` is low while the core
+domain is in reset, and the read port takes no tile then.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

@@ -47,8 +47,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Hold scan_en and test_mode high because every chain shifts with both set.
-    set_case_analysis 1 [get_ports scan_en]
+    # Hold test_mode high, as in every test cycle. scan_en stays free, so that
+    # both its transitions to the scan enable pins and the capture cycle
+    # (scan_en low), with core_rst_n through the synchronizers' test bypass,
+    # are timed at the tester clock along with the shift paths.
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # Hold test_mode low in the flow because it is static and only holds the
@@ -99,7 +101,8 @@ set_output_delay {*}$core_reference -min 0 $word_outputs
 # Shift mode gives the specification's scan budgets. Functional mode reads no
 # chain, and gives half the period to the top's wires between the lane's scan
 # pins and its own, which have 10% outside. The flow keeps only their hold,
-# which shift needs, and leaves the scan_en tree to shift timing.
+# which shift needs; shift mode times the scan_en tree, whose value it leaves
+# free.
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports scan_out*]
 if {$mode eq "shift"} {

@@ -45,8 +45,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Hold scan_en and test_mode high because every chain shifts with both set.
-    set_case_analysis 1 [get_ports scan_en]
+    # Hold test_mode high, as in every test cycle. scan_en stays free, so that
+    # both its transitions to the scan enable pins and the capture cycle
+    # (scan_en low), with core_rst_n through the synchronizers' test bypass,
+    # are timed at the tester clock along with the shift paths.
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # Hold test_mode low in the flow because it is static, and its bypass of
@@ -97,8 +99,8 @@ set_output_delay {*}$ctl_reference -min 0 $register_outputs
 # Scan and test ports
 # Shift mode gives the specification's scan budgets. Functional mode reads no
 # chain, so it leaves the scan ports a nominal 10% outside share. The flow
-# keeps only their hold, which shift needs, and leaves the scan_en tree to
-# shift timing. The top's ctl_clk flops form chain 32 (scan_stitch.tcl of the
+# keeps only their hold, which shift needs; shift mode times the scan_en
+# tree, whose value it leaves free. The top's ctl_clk flops form chain 32 (scan_stitch.tcl of the
 # top's flow), so that chain's ports are timed against ctl_clk.
 set core_scan_inputs [get_ports {scan_en test_mode}]
 set core_scan_outputs {}

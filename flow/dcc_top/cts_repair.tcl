@@ -441,7 +441,12 @@ estimate_parasitics -placement
 # reach several times as many pins as after placement's repair; run top_17,
 # whose repair after placement was the last, left 471 test enable pins of its
 # gate copies over the slew limit (1.51 ns at SS). Clock nets are left alone.
+# The case analysis on test_mode is lifted for this repair, as after
+# placement, because repair_design leaves a constant net alone: trial run
+# top_19e1 read 4.1 ns of slew at the clock gates' SE pins after it.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup and hold
 # The channels are cleared again before legalizing, since run top_17's tree

@@ -27,6 +27,13 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_pct = [0, 40]
 
+# Shift mode leaves scan_en free so that its tree and the capture cycle are
+# timed; it takes the scan inputs' budget.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0, 50]
+
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]

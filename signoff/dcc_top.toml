@@ -36,6 +36,13 @@ modes = ["shift"]
 input_pct = [0, 45]
 output_pct = [0, 45]
 
+# Shift mode leaves scan_en free so that its tree and the capture cycle are
+# timed; it takes the scan inputs' budget.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0, 50]
+
 # Functional mode reads no chain, so the scan ports get a nominal 10% outside share.
 [[timing.port]]
 name = ["scan_in*"]

@@ -127,3 +127,12 @@ top_18,2a4bec1,dcc_top,place,0.0,0.0,,,,,,top built from synthesis on lane_18's 
 top_18,2a4bec1,dcc_top,cts,-133.8,-1028.5,-43.2,,,,,first tree stage: 1107 gate copies and 144 leaf buffers; 12 chain stages; lanes -5.4 to +13.0 ps; worst hold on read port paths (rd_data[216] into u_ingress.port_data[216] -45.4 ps) whose reference pin arrives at 478.1 ps; hold repair stopped after 60 buffers
 top_18,713a615,dcc_top,cts,-132.4,-1103.7,-43.8,,,,,stage run again with the constraints read after the chain: unchanged (61 hold buffers; worst hold -44.9 ps on the read port paths); cause not read; global route started and not finished
 top_18,713a615,dcc_top,grt,,,,0,,,,no overflow; 1475756 um in 15 min on 14 threads (run top_17: 1492747 um); detailed route not started
+top_19e1,73fd7c6,dcc_top,cts,-112.8,-3051.5,-30.8,,,,,trial on lane_19 place and tree views with the changed RTL; fresh session reads hold -226.0 ps (lanes out_data into u_collect.return_data at FF) and 1152 SE pins over the slew limit; reference pin at the register mean (954.4 against median 970.4 ps at SS)
+top_19e2,99c31a2,dcc_top,cts,-110.4,-9239.1,-32.0,,,,,as e1 with test_mode repaired after the tree and tree buffers 60 um apart (command line only); 0 SE pins over; fresh session hold -192.1 ps; spread q05-q95 774 to 1036 ps at SS unchanged
+lane_19,bc06f3e,dcc_lane,place,3.9,0.0,,,,,,lane rebuilt from the checkout on a new machine with the flow of lane_18 and shift mode leaving scan_en free (the flow's merged mode is unchanged); figures as lane_18
+lane_19,bc06f3e,dcc_lane,cts,-0.1,-0.1,5.0,,,,,as lane_18
+lane_19,bc06f3e,dcc_lane,grt,-109.4,,,0,,,,608105 um as lane_18
+lane_19,bc06f3e,dcc_lane,route,,,,0,0,,,10 passes in 49 min 38 s on 8 threads (24140 4781 3946 320 42 40 23 1 1 0); 0 antenna violations
+lane_19,bc06f3e,dcc_lane,eco,-11.6,,3.6,,0,,,own extraction at 940 ps: -170.3 ps before; 2120 threshold swaps; 33 buffers chained on 26 nets; first pass tried three times after DRT-1231; as lane_18
+lane_19,bc06f3e,dcc_lane,final,28.4,,3.9,,0,7379,,whole sign-off at 0.980 ns SIGNOFF OPEN with 25 pass: setup and hold met at SS TT and FF (slack 36 of 36); power 49.1 mW; open: port skew 58.8 ps at SS and clock slew 88.0 ps at TT on 73 pins and gate-level run testmode; utilization 54.4%; SLVT 5.8%; skew 106.4 ps at SS; scan shift and reset checks pass; 943 ps on sign-off's SS wires -8.6 ps (1 endpoint)
+lane_19,bc06f3e,dcc_lane,eco_1g06,10.1,,5.2,,0,7380,,1.06 GHz revision: ECO at 933 ps with port budgets at 943 ps (-18.6 ps before; 140 threshold swaps; 145 instances or 0.30% changed; SLVT 5.9%); whole sign-off at 0.943 ns SIGNOFF OPEN with 27 pass incl. frozen; open: clocks and gate-level run testmode as in the base; power 50.6 mW

@@ -1,27 +1,27 @@
 name,figure,value
 dcc_lane,bench_tile_cycles,4
-dcc_lane,cell_area_um2,7376.53
+dcc_lane,cell_area_um2,7379.42
 dcc_lane,core_area_um2,17868.5
 dcc_lane,die_area_um2,18225.1
 dcc_lane,excepted_endpoints,0
-dcc_lane,exceptions,4
-dcc_lane,hold_slack_ns,0.005584
+dcc_lane,exceptions,3
+dcc_lane,hold_slack_ns,0.00395
 dcc_lane,period_ns,0.98
-dcc_lane,power_mw,49.1038
-dcc_lane,setup_slack_ns,0.042061
+dcc_lane,power_mw,49.0981
+dcc_lane,setup_slack_ns,0.028394
 dcc_lane,synth_cells,42289
-dcc_lane,timed_endpoints,33662
-dcc_lane,wire_length_um,512500
+dcc_lane,timed_endpoints,41444
+dcc_lane,wire_length_um,513006
 dcc_lane_1g06,bench_tile_cycles,4
-dcc_lane_1g06,cell_area_um2,7376.53
+dcc_lane_1g06,cell_area_um2,7379.84
 dcc_lane_1g06,core_area_um2,17868.5
 dcc_lane_1g06,die_area_um2,18225.1
 dcc_lane_1g06,excepted_endpoints,0
-dcc_lane_1g06,exceptions,4
-dcc_lane_1g06,hold_slack_ns,0.005584
+dcc_lane_1g06,exceptions,3
+dcc_lane_1g06,hold_slack_ns,0.005215
 dcc_lane_1g06,period_ns,0.943
-dcc_lane_1g06,power_mw,50.5877
-dcc_lane_1g06,setup_slack_ns,0.010177
+dcc_lane_1g06,power_mw,50.5848
+dcc_lane_1g06,setup_slack_ns,0.010063
 dcc_lane_1g06,synth_cells,42289
-dcc_lane_1g06,timed_endpoints,33662
-dcc_lane_1g06,wire_length_um,512500
+dcc_lane_1g06,timed_endpoints,41444
+dcc_lane_1g06,wire_length_um,513018

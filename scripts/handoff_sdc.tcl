@@ -47,22 +47,7 @@ proc from_root {path} {
 
 # Read the libraries, the design and its wires
 say "reading [from_root $::env(HANDOFF_DB)] at corner $view_corner"
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if { [file extension $::env(HANDOFF_DB)] eq ".odb" } {
-  read_db $::env(HANDOFF_DB)
-} else {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef [expr { [info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {} }] {
-    read_lef $lef
-  }
-  read_verilog $::env(HANDOFF_DB)
-  link_design $::env(DESIGN_NAME)
-}
-if { $spef ne "none" } {
-  say "reading [from_root $spef]"
-  read_spef $spef
-}
+source [file join [file dirname [info script]] handoff_load.tcl]
 
 # Read the project's constraints as sign-off does
 # The clocks are propagated before the port budgets are set, so that each

@@ -47,21 +47,7 @@ foreach pattern {{^[^#]*-reference_pin} {^\s*source\s} {^[^#]*(::env|\$env\()}
 
 # Read the libraries, the design and its wires
 say "reading $::env(HANDOFF_DB) at corner $::env(CORNERS)"
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if { [file extension $::env(HANDOFF_DB)] eq ".odb" } {
-  read_db $::env(HANDOFF_DB)
-} else {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef [expr { [info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {} }] {
-    read_lef $lef
-  }
-  read_verilog $::env(HANDOFF_DB)
-  link_design $::env(DESIGN_NAME)
-}
-if { $spef ne "none" } {
-  read_spef $spef
-}
+source [file join [file dirname [info script]] handoff_load.tcl]
 
 # Read the constraints alone
 # Any message while they are read, such as an object that matches nothing,

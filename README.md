@@ -7,55 +7,42 @@ under another block size (64 or 128 bytes), MSAA sample count (1, 2, 4, 8) or
 top level, `dcc_top`, holds eight hardened lanes, `dcc_lane`, each with six
 SRAMs, and takes one 256-byte tile every 4 cycles at 1.02 GHz.
 
-![Lane after detailed route](runs/lane_17_routed.png)
+![Lane after detailed route](runs/lane_19_routed.png)
 
-The picture is the final lane of run `lane_17`, drawn by
+The picture is the final lane of run `lane_19`, drawn by
 `scripts/layout_picture.tcl`: the two source SRAMs at the west end, the tile
 regfiles staggered in the middle and the output regfiles at the east end;
 most long wires run on M6.
 
 **Status: not signed off.** The specification, the RTL at full size, its
-testbench and the constraints are in place, and the RTL is frozen at commit
-`075be6c` (below). The lane was built again from the checkout on a new
-machine with the flow of commit `0a770d5` (run `lane_17`): routed without a
-router violation, repaired on its extracted wires by the two-pass ECO stage,
-streamed to GDS, and signed off to `SIGNOFF OPEN` with 25 items passing
-(`runs/lane_17_signoff.txt`), among them equivalence to the RTL, the DRC
-deck, GDS trace, rule check, power, static drop and slew; setup and hold are
-met at every corner at 0.980 ns (+42.1 ps setup at SS, +5.6 ps hold). Port
-skew (57.0 ps), clock pin slew at TT (79.9 ps) and the gate-level bench run
-`testmode` stay open, each listed in `signoff/pending`. The lane's 1.06 GHz
-revision is a timing ECO on that database (`make lane-1g06`, 111 threshold
-swaps, 0.23% of the instances) and ends its own sign-off `SIGNOFF OPEN` with
-27 items passing, among them setup at 0.943 ns (+10.2 ps) and the `[frozen]`
-comparison with the base revision, and the same three items open
-(`runs/lane_17_1g06_signoff.txt`). The top was built again from the
-checkout on that lane's views with the fixed grid and a BUFx12f clock tree
-(flow of commit `6c4988d`, run `top_17`): placed, clocked, globally routed
-without overflow and detailed routed on 14 threads in six passes, which end
-with 699 router violations, 653 of them in one 20 um bin of the collect
-block that holds 41 clock gate copies and their tree buffers
-(`runs/top_17_route.rst`). Taken to its final stage and GDS without the ECO,
-its whole sign-off run ends `SIGNOFF FAIL` with 18 groups passing
-(`runs/top_17_signoff.txt`, `runs/top_17_signoff.rst`): the lanes' supplies
-now reach the top's grid and every tree buffer has its supply, so the grid
-and macro checks pass (they fail only on their stale pending rows, since
-removed). Setup is -22.0 ps and hold -36.5 ps at 0.980 ns, and the ECO stage,
-the top's 1.06 GHz revision and a clean route are still to come. In the
-latest pass the machine was replaced: the lane was built again from the
-checkout with its flow unchanged (run `lane_18`, to its final stage and
-views; its figures differ slightly from run `lane_17`'s and it has had no
-sign-off run), and the top's clock tree was rebuilt around clock leaves
-(commits `c9d2382` and `2a4bec1`, `runs/top_18_clock_leaves.rst`), which
-take the clock gate copies' subtrees out of the collect block where run
-`top_17`'s router violations lay. Run `top_18` builds the top on
-`lane_18`'s views with that tree: placed at 0.0 ps, its tree stage ends at
--132.4 ps setup and -43.8 ps hold, the hold misses on the read port's
-input paths, whose budget reference pin arrives some 330 ps before the
-register median (not yet explained); its global route has no overflow
-(1,475,756 um) and the detailed route has not started. Bench
-figures come from commit `075be6c`; flow figures name their run in `runs/`,
-whose table gives the commit of each.
+testbench and the constraints are in place. The RTL was frozen at commit
+`075be6c` and changed once since, in the top's configuration crossing, for a
+failing bench run (below). The lane was built again from the checkout on a
+new machine (run `lane_19`, the flow of runs `lane_17` and `lane_18` with the
+constraints' shift mode changed): routed without a router violation in 10
+passes, repaired on its extracted wires by the two-pass ECO stage, streamed
+to GDS and signed off to `SIGNOFF OPEN` with 25 groups passing. Its whole
+sign-off run meets setup and hold at every corner at 0.980 ns (+28.4 ps,
++3.9 ps) and passes equivalence, the DRC deck, GDS trace, rule
+check, power, static drop and slew; port skew (58.8 ps), clock pin slew at
+TT (88.0 ps) and the gate-level bench run `testmode` stay open, each listed
+in `signoff/pending` (`runs/lane_19_signoff.txt`). Its 1.06 GHz revision is
+a timing ECO on that database (`make lane-1g06`, 145 instances or 0.30%
+changed) and ends its own sign-off `SIGNOFF OPEN` with 27 groups passing,
+among them setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with
+the base revision, and the same three items open
+(`runs/lane_19_1g06_signoff.txt`). The top has been
+synthesized on the changed RTL and tried to its tree stage against views of
+the lane's placement and tree (trials `top_19e1` and `top_19e2`,
+`runs/top_19_tree_trials.rst`), but not laid out on the final lane: its
+last routed build and whole sign-off are run `top_17`'s (699 router
+violations, `SIGNOFF FAIL`, setup -22.0 ps and hold -36.5 ps at 0.980 ns,
+`runs/top_17_signoff.rst`), on the RTL before the change. The top's clock
+leaves (run `top_18`) are not yet routed, and the trials show that the tree
+stage's own hold figure misses paths from the lanes that a fresh session
+reads at -226.0 ps. Bench figures come from commit `73fd7c6` and later;
+flow figures name their run in `runs/`, whose table gives the commit of
+each.
 
 ## Targets and results
 
@@ -66,16 +53,16 @@ whose table gives the commit of each.
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,017 | runs `lane_02`, `top_13` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane: +5.1 ps placed at 0.940 ns, -0.1 ps after the tree, -127.8 ps on the global route estimate, -210.2 ps on the routed lane's extraction, +2.1 ps and +5.6 ps hold after the ECO stage (2,100 threshold swaps, 67 slew buffers, 26 buffers chained on 20 nets, 18 hold buffers); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+42.1 ps setup at SS, +5.6 ps hold); top: -19.3 ps placed with padded cells on the final lane's views, -50.5 ps (TNS -2,559.5 ps) and -8.5 ps hold after its tree (run `top_16`; run `top_13` without padding: +1.9 ps placed, -17.3 ps after its tree, -19.2 ps on its global route estimate); top routed, without the ECO, in sign-off at 0.980 ns: -22.0 ps setup at SS, -36.5 ps hold at SS and -26.7 ps at FF (run `top_17`; -38.7, -38.2 and -35.8 ps in run `top_16`); flat timing between registers across both levels -22.0 ps setup and -36.5 ps hold at SS, -23.6 ps hold across the lane boundary at FF | runs `lane_17`, `top_13`, `top_16`, `top_17` |
-| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -4.9 ps before, +0.2 ps after 111 threshold swaps (0.23% of the instances, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.2 ps setup at SS, +5.6 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top routed without its ECO: -59.0 ps at 0.943 ns on sign-off's SS wires (run `top_17`), no ECO run yet | run `lane_17`, `signoff/dcc_lane_1g06.toml` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane (run `lane_19`): +3.9 ps placed at 0.940 ns, -0.1 ps after the tree, -109.4 ps on the global route estimate, -170.3 ps on the routed lane's extraction, -11.6 ps and +3.6 ps hold after the ECO stage at 0.940 ns (2,120 threshold swaps, 33 buffers chained on 26 nets); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+28.4 ps setup, +3.9 ps hold; run `lane_17`: +42.1 ps, +5.6 ps); top: -19.3 ps placed with padded cells on the final lane's views, -50.5 ps (TNS -2,559.5 ps) and -8.5 ps hold after its tree (run `top_16`; run `top_13` without padding: +1.9 ps placed, -17.3 ps after its tree, -19.2 ps on its global route estimate); top routed, without the ECO, in sign-off at 0.980 ns: -22.0 ps setup at SS, -36.5 ps hold at SS and -26.7 ps at FF (run `top_17`; -38.7, -38.2 and -35.8 ps in run `top_16`); flat timing between registers across both levels -22.0 ps setup and -36.5 ps hold at SS, -23.6 ps hold across the lane boundary at FF | runs `lane_19`, `top_13`, `top_16`, `top_17` |
+| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -18.6 ps before, +0.1 ps after 140 threshold swaps (145 instances or 0.30% changed, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.1 ps setup, +5.2 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top routed without its ECO: -59.0 ps at 0.943 ns on sign-off's SS wires (run `top_17`), no ECO run yet | run `lane_19`, `signoff/dcc_lane_1g06.toml` |
 | ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 6.1 ps on its final database (`scripts/clock_report.py`) | run `top_17` |
-| Lane utilization | 48% | 47.8% placed, 54.2% after global route, 54.3% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | run `lane_17` |
+| Lane utilization | 48% | 54.4% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%); run `lane_17`: 47.8% placed, 54.2% after global route | run `lane_19` |
 | Channels | at most 12 um | 12 um in the top's floorplan | `flow/dcc_top/floorplan.py` |
-| SLVT share | at most 28% a level (24% planned) | lane 3.6% after global route, 5.7% after the ECO stage, 5.8% in the 1.06 GHz revision; top 2.4% on its final database | runs `lane_17`, `top_17` |
-| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net | runs `lane_17`, `top_17` sign-off |
+| SLVT share | at most 28% a level (24% planned) | lane 5.8% after the ECO stage, 5.9% in the 1.06 GHz revision; top 2.4% on its final database | runs `lane_19`, `top_17` |
+| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off (run `lane_19`) with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net | runs `lane_19`, `top_17` sign-off |
 | Coverage | 90% lines and branches | 100%, 100% at both levels | `make bench` (sign-off item coverage) |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 and 16, lane draw 29 and 18 | `signoff --only mutants`, `doc/verification.rst` |
-| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: 699 router violations, 64 DRC markers in 7 rules on 512 of 2,556 windows and 31 shorts in the GDS trace, all in one bin of the collect block, no antenna violation | runs `lane_17`, `top_17` sign-off |
+| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: 699 router violations, 64 DRC markers in 7 rules on 512 of 2,556 windows and 31 shorts in the GDS trace, all in one bin of the collect block, no antenna violation | runs `lane_19`, `top_17` sign-off |
 
 The size is about twice the estimate. The lane holds 7,782 flip-flops (the
 decode array, the two encode banks, the unpack window and the staging), and
@@ -89,10 +76,11 @@ the reference model and its schedule check, the RTL at full size, the
 testbench (twelve runs, coverage and mutants as above), the constraints of
 both modes, the four-state reset check, the scan shift check, the clock tree
 report (`scripts/clock_report.py`), placed timing within 5% at both levels
-(lane +5.1 ps, run `lane_17`; top +1.9 ps, run `top_13`), the lane's detailed
-route (run `lane_17`: 0 router violations in 8 passes), the lane's setup and
-hold at 0.980 ns in sign-off, its static drop and slew (run `lane_17`), and
-the lane's 1.06 GHz revision's setup at 0.943 ns (+10.2 ps).
+(lane +3.9 ps, run `lane_19`; top +1.9 ps, run `top_13`), the lane's detailed
+route (run `lane_19`: 0 router violations in 10 passes), the lane's setup and
+hold at 0.980 ns in sign-off (+28.4 ps, +3.9 ps), its static drop and slew
+(run `lane_19`), and the lane's 1.06 GHz revision's setup at 0.943 ns
+(+10.1 ps).
 
 RTL freeze is declared at commit `075be6c`. Its last change gave the east
 lane column's broadcast its own copy of the configuration enable
@@ -103,8 +91,48 @@ a report, a review or a failing test, recorded in `runs/`. One such change,
 one copy of the source and target configuration per lane for run `top_13`'s
 -189.2 ps into the lanes' `cfg_` pins on its global route, was tried at commit
 `2acc943` and reverted, because run `top_14` on it read -207.2 ps on the same
-pins and -608.1 ps into a lane's `core_rst_n` (`runs/top_14_lane_copies.rst`);
-the RTL is that of `075be6c`.
+pins and -608.1 ps into a lane's `core_rst_n` (`runs/top_14_lane_copies.rst`).
+The one change kept since freeze is in the top's configuration crossing
+(commit `73fd7c6`, `runs/rtl_status_core_reset.rst`), for the failing bench
+run described below; the lane's RTL is that of `075be6c`.
+
+Changed in the latest pass (commits `73fd7c6` to the head of main):
+
+- STATUS and TILES kept their values from before a core reset for the
+  whole reset (READY 1 and the old count), because `dcc_cdc`'s core side
+  stopped answering in reset. It now answers every round, in reset with
+  READY 0, BUSY 0 and TILES 0, and the configuration copy stays disabled
+  until the first answer after the release. This is an RTL change after
+  freeze, with its reason and test in `runs/rtl_status_core_reset.rst`: the
+  bench run `corereset` now holds the core in reset for 1,100 cycles with
+  STATUS and TILES read back to back and fails on the freeze RTL. The top
+  has been synthesized on it (33,011 cells) but not laid out, so its
+  equivalence, gate-level runs and crossing checks on the change are not
+  yet run.
+- Shift mode no longer holds `scan_en`: its tree to every scan enable pin
+  and the capture cycle (`test_mode` 1, `scan_en` 0, with `core_rst_n`
+  through the synchronizers' bypass) are timed at the 10 ns tester period
+  at both levels. They were timed in no mode before.
+- `make signoff` runs every check and keeps each status in
+  `build/signoff-runs/checks/`; a build that fails leaves the checks that
+  need it without a status, which counts as a failure, and the target fails
+  at the end naming every failed check (`scripts/check_status.sh`).
+- Every row of `signoff/pending` names the items it covers (for example
+  `dcc_lane:clocks:slew/*/TT`), so another failure of the same check shows
+  as a failure; the lane's utilization miss has a row of its own
+  (`lane_utilization`).
+- `make handoff` collects both revisions of each level that exist and
+  writes standalone constraints for each revision, mode and corner, with
+  every port budget resolved to a number against its clock
+  (`scripts/handoff_sdc.tcl`, read back and compared port by port by
+  `scripts/handoff_sdc_check.tcl`).
+- The repair after the top's tree now buffers the test_mode net, which the
+  clock gates' copies load (trial `top_19e1`: 1,152 SE pins over the slew
+  limit, up to 4.1 ns; `top_19e2`: none; `runs/top_19_tree_trials.rst`).
+- The documents give the control domain's power-up, `ctl_ack` around a
+  control reset, the window's last cycle, BUSY, STATUS and TILES after
+  either reset, where the 64 cycles after a write are counted, and
+  ctl_clk stopping.
 
 Changed with run `top_18` (`runs/top_18_clock_leaves.rst`), judged so far at
 the tree stage and global route only:
@@ -229,9 +257,11 @@ global route (`runs/top_15_m7_over_lanes.rst`) and the lane's hold at FF
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Lane clocks: port skew 57.0 ps on 104 of 782 port registers (49 ps
-  allowed) and clock pin slew 79.9 ps at TT on 35 pins (60 ps allowed). The
-  worst five pins (`u_src_buffer/tile_offset[3]` and its neighbours) hang
+- Lane clocks: port skew 58.8 ps on 104 of 782 port registers (49 ps
+  allowed) and clock pin slew 88.0 ps at TT on 73 pins (60 ps allowed), the
+  worst `u_decode/staging[224]` (run `lane_19`; run `lane_17` read 57.0 ps
+  and 79.9 ps on 35 pins). In run `lane_17` the worst five pins
+  (`u_src_buffer/tile_offset[3]` and its neighbours) hung
   directly on a branch net below the clock gate `u_src_buffer/_0617_`,
   driven by one BUFx24 over 137 x 12 um, which the tree builder did not
   split. Both stand in the 1.06 GHz revision too, whose clock tree the ECO
@@ -242,7 +272,8 @@ Open, each listed with its figure in `signoff/pending`:
   registers 62.5 ps early. A split by leaf width and a delay step for early
   gates cleared both at the tree stage, with a hold figure still
   unexplained; neither is in the flow.
-- Lane utilization: 54.3% on the final lane against 48 +/- 3%.
+- Lane utilization: 54.4% on the final lane against 48 +/- 3% (run
+  `lane_19`; `lane_utilization` in `signoff/pending`).
 - Lane `test_mode`: with `test_mode` = 1 the clock gates are open, so the
   bench run `testmode`, which drives traffic in test mode, fails on the
   final netlist while it passes on the synthesized one. Which behaviour the
@@ -261,6 +292,17 @@ Open, each listed with its figure in `signoff/pending`:
   estimates), clock pin slew 79.2 ps at TT, static drop 3.37% and 3.60%,
   and 18 logic cells in the lane channels (fixed in the flow since). Its
   1.06 GHz revision follows the ECO.
+- The top on the changed RTL: synthesized (33,011 cells), not laid out on
+  the final lane, so its equivalence, crossings, gate-level runs, scan_en
+  timing in shift mode and whole sign-off on the change are not run. Its
+  tree trials (`runs/top_19_tree_trials.rst`) found three causes to work
+  on before the next route: the tree stage's own hold figure (-30.8 ps)
+  misses the lanes' paths into `u_collect.return_data`, which a fresh
+  session reads at -226.0 ps at FF; the registers spread from 786 to
+  1,038 ps at SS (5th to 95th percentile), with the latest below buffers
+  that the tree builder's net repair adds on 14 long wires after
+  balancing; and leaf buffers below those wires read 440 to 726 ps of clock
+  slew on placement estimates.
 - Flat timing (`scripts/flat_timing.py`, run `top_17` without the ECO):
   between registers -22.0 ps setup and -36.5 ps hold at SS, -23.8 ps hold
   at FF, -23.6 ps across the lane boundary at FF. It fails in shift mode,
@@ -295,17 +337,18 @@ mutants), so it cannot run beside the top's detailed route, which takes
 | `make bench` | `signoff run --only lock,design,bench,coverage` on both levels |
 | `make synth floorplan place cts grt route eco final` | the lane's flow, stage by stage, each redone only when its inputs' content changes; `eco` repairs timing on the routed database |
 | `make lane-1g06` | the lane's 1.06 GHz revision, a timing ECO on the final lane in the flow variant `1g06` |
-| `make lane-1g06-signoff` | `signoff run` on `signoff/dcc_lane_1g06.toml` and the ECO change counts (`scripts/eco_changes.py`) |
 | `make lane-views LANE_VIEW_SOURCE=STAGE` | the lane's LEF and Liberty views, one corner a session |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final` | the top's flow |
 | `make top-no-eco` | the routed top as the final stage's input with the ECO left out (the platform's fill step copies the database) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` from the last whole build and sign-off run: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner and constraints, with `SHA256SUMS`; the top's LEF and Liberty are written by `flow/dcc_top/views.tcl`, one corner a session |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the project's checks (hours) |
+| `make handoff` | both revisions of both levels in `build/handoff/`, from the last whole build and sign-off runs: GDS, final netlist, SPEF for each corner, the ECO scripts with the settings they read (`eco/`) and standalone constraints for each mode and corner; the base revisions also get LEF and Liberty at SS, TT and FF (the top's written by `flow/dcc_top/views.tcl`, one corner a session). `REVISIONS` lists what is in and says when the top's 1.06 GHz revision is not built; `SHA256SUMS` holds the checksums |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the project's checks (hours); every check runs and keeps its exit status in `build/signoff-runs/checks/`, and the target fails at the end naming each failed check |
+| `make lane-signoff`, `make lane-1g06-signoff`, `make top-signoff`, `make flat-timing` | one level's or revision's checks, run the same way; the 1.06 GHz revision's include the ECO change counts (`scripts/eco_changes.py`) |
 | `make period-slack` | setup slack of both routed levels at 0.943 ns on sign-off's SS wires (`scripts/period_slack.tcl`) |
 | `python3 scripts/clock_report.py` | insertion delay, skew and SLVT share of one level |
 | `python3 scripts/flat_timing.py` | flat timing of both levels' netlists, each lane copy with its SPEF |
 | `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
 | `python3 scripts/scan_shift.py` | scan shift through every chain of a netlist |
+| `scripts/handoff_sdc.tcl`, `scripts/handoff_sdc_check.tcl` | standalone constraints of one revision, mode and corner, and their read-back against the project's constraints (run by `make handoff`) |
 | `openroad -exit scripts/layout_picture.tcl` | a layout picture of `PICTURE_DB` in `PICTURE_PNG`, with `QT_QPA_PLATFORM=offscreen` |
 
 ## Layout of the repository

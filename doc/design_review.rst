@@ -84,7 +84,12 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        ``runs/lane_14_period_943.txt``); run ``lane_17`` meets 0.980 ns in
        sign-off by +42.1 ps after 2,100 swaps, and its 1.06 GHz revision
        meets 0.943 ns by +10.2 ps after 111 more (0.23% of the
-       instances, SLVT 5.8%, ``signoff/dcc_lane_1g06.toml``); the routed top
+       instances, SLVT 5.8%, ``signoff/dcc_lane_1g06.toml``); run
+       ``lane_19`` meets 0.980 ns by +28.4 ps after 2,120 swaps, reads
+       -8.6 ps at one endpoint at 0.943 ns on sign-off's SS wires (195
+       under 37 ps, ``make period-slack``'s script), and its 1.06 GHz
+       revision meets 0.943 ns by +10.1 ps after 140 more (0.30% of the
+       instances, SLVT 5.9%); the routed top
        of run ``top_16``, without its ECO, reads -48.0 ps at 0.943 ns on
        sign-off's SS wires (267 endpoints under 0 ps, 616 under 37 ps, SLVT
        2.7%, ``make period-slack``'s script, ``runs/top_16_signoff.rst``)
@@ -147,7 +152,7 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        the tree and 650 hold buffers make the difference; 54.4% on the final
        lane of run ``lane_13``, with 86 hold buffers; 54.6% on the final lanes
        of runs ``lane_14`` and ``lane_15``; 54.3% on the final lane of run
-       ``lane_17``
+       ``lane_17`` and 54.4% on that of run ``lane_19``
    * - m3
      - If the top clocks lane pins like its own registers, the broadcast
        endpoints run late by the lane's insertion delay.

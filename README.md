@@ -260,7 +260,9 @@ Open, each listed with its figure in `signoff/pending`:
 - Lane clocks: port skew 58.8 ps on 104 of 782 port registers (49 ps
   allowed) and clock pin slew 88.0 ps at TT on 73 pins (60 ps allowed), the
   worst `u_decode/staging[224]` (run `lane_19`; run `lane_17` read 57.0 ps
-  and 79.9 ps on 35 pins). In run `lane_17` the worst five pins
+  and 79.9 ps on 35 pins). That pin hangs on a leaf net of 16 registers
+  over 14.9 x 4.6 um driven by one BUFx24, a small load for that driver;
+  where its slew comes from has not been read. In run `lane_17` the worst five pins
   (`u_src_buffer/tile_offset[3]` and its neighbours) hung
   directly on a branch net below the clock gate `u_src_buffer/_0617_`,
   driven by one BUFx24 over 137 x 12 um, which the tree builder did not

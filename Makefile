@@ -52,11 +52,11 @@ mutants:
 # the early check of the top, later stages its placement and timing.
 LANE_VIEW_SOURCE ?= 3_place
 LANE_VIEWS = $(ORFS_LANE) run RUN_SCRIPT=$(LANE_DIR)/views.tcl LANE_VIEW_SOURCE=$(LANE_VIEW_SOURCE)
+LANE_TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 lane-views: place
 	$(LANE_VIEWS) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(LANE_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(LANE_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_typical \
-	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	$(LANE_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_typical $(LANE_TYPICAL)
 
 # Constraints and taps before routing
 early: lane-views
@@ -188,7 +188,6 @@ HANDOFF_CHECK := $(abspath scripts/handoff_sdc_check.tcl)
 ECO_FILES := flow/common/eco.mk flow/common/eco_extract.tcl flow/common/eco.tcl
 LANE_ECO_FILES := $(ECO_FILES) $(addprefix flow/dcc_lane/,config.mk flow.mk global_route.tcl)
 TOP_ECO_FILES := $(ECO_FILES) $(addprefix flow/dcc_top/,config.mk flow.mk global_route.tcl detail_route.tcl)
-LANE_TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 TOP_TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TOP_LANE_VIEWS)/dcc_lane_typical.lib'
 
 # The top's 1.06 GHz revision, once its flow variant is built

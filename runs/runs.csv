@@ -136,3 +136,6 @@ lane_19,bc06f3e,dcc_lane,route,,,,0,0,,,10 passes in 49 min 38 s on 8 threads (2
 lane_19,bc06f3e,dcc_lane,eco,-11.6,,3.6,,0,,,own extraction at 940 ps: -170.3 ps before; 2120 threshold swaps; 33 buffers chained on 26 nets; first pass tried three times after DRT-1231; as lane_18
 lane_19,bc06f3e,dcc_lane,final,28.4,,3.9,,0,7379,,whole sign-off at 0.980 ns SIGNOFF OPEN with 25 pass: setup and hold met at SS TT and FF (slack 36 of 36); power 49.1 mW; open: port skew 58.8 ps at SS and clock slew 88.0 ps at TT on 73 pins and gate-level run testmode; utilization 54.4%; SLVT 5.8%; skew 106.4 ps at SS; scan shift and reset checks pass; 943 ps on sign-off's SS wires -8.6 ps (1 endpoint)
 lane_19,bc06f3e,dcc_lane,eco_1g06,10.1,,5.2,,0,7380,,1.06 GHz revision: ECO at 933 ps with port budgets at 943 ps (-18.6 ps before; 140 threshold swaps; 145 instances or 0.30% changed; SLVT 5.9%); whole sign-off at 0.943 ns SIGNOFF OPEN with 27 pass incl. frozen; open: clocks and gate-level run testmode as in the base; power 50.6 mW
+top_19,5fb8b5b,dcc_top,place,-31.4,-402.6,,,,,,top built from synthesis on lane_19's final views with the flow of the trials (test_mode repair after the tree); 19 min 37 s on 8 threads; setup repair from -486.0 ps left 25 endpoints (u_packer.merge_data[435])
+top_19,5fb8b5b,dcc_top,cts,-86.2,-856.7,-14.7,,,,,10 min 51 s on 8 threads; 1046 gate copies and 139 leaf buffers; 7 sink buffers; 13 chain stages; 15 pads; lanes -8.6 to +27.2 ps from the register median (816.3 ps); 900 hold buffers (u_ingress.port_data[255] -14.0 ps left); 4 setup endpoints left (u_ingress.port_first)
+top_19,5fb8b5b,dcc_top,grt,-40.7,-467.8,-36.2,0,,,,no overflow; 1476228 um in 8 min 9 s on 8 threads; 0 antenna violations; probe on the global route estimate: worst setup u_packer.merge_data[438] and worst hold lanes[3].u_lane/scan_in[2] at 940 ps

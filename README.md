@@ -262,7 +262,13 @@ Open, each listed with its figure in `signoff/pending`:
   worst `u_decode/staging[224]` (run `lane_19`; run `lane_17` read 57.0 ps
   and 79.9 ps on 35 pins). That pin hangs on a leaf net of 16 registers
   over 14.9 x 4.6 um driven by one BUFx24, a small load for that driver;
-  where its slew comes from has not been read. In run `lane_17` the worst five pins
+  the slew comes from its routed wire, 94.0 um (68.5 um of it on M5)
+  for that box (the lane routes clock nets on M4 to M6), with 1.74 to
+  2.09 kohm from the driver to each clock pin in sign-off's TT extraction.
+  60 of the 73 pins lie on that net and the three leaf nets beside it,
+  each with 94 to 103 um of wire in a box of about 20 x 5 um (read on run
+  `lane_19`'s final database and sign-off SPEF). In run
+  `lane_17` the worst five pins
   (`u_src_buffer/tile_offset[3]` and its neighbours) hung
   directly on a branch net below the clock gate `u_src_buffer/_0617_`,
   driven by one BUFx24 over 137 x 12 um, which the tree builder did not
@@ -280,6 +286,16 @@ Open, each listed with its figure in `signoff/pending`:
   bench run `testmode`, which drives traffic in test mode, fails on the
   final netlist while it passes on the synthesized one. Which behaviour the
   specification holds is open.
+- Clock gates are not behind an RTL wrapper. The requirements' style rule
+  puts SRAMs, clock gates and synchronizers behind wrappers; the SRAMs and
+  synchronizers are (`dcc_*_ram.sv`, `dcc_sync.sv`, `dcc_reset_sync.sv`),
+  but the clock gates are inferred in synthesis from the register enables
+  (Yosys `clockgate` in both levels' `synth.tcl`), as the specification's
+  Scan and clock gating says. The RTL therefore keeps enable flops where
+  the netlist has gated clocks, which is also why the bench run `testmode`
+  passes on RTL (and on the synthesized netlist, whose gates' test enables
+  are still tied low) and fails on the final netlist. A wrapper changes the RTL
+  of both levels and needs a whole rebuild; it has not been made.
 - The top (run `top_17`, `runs/top_17_signoff.rst`): 699 router
   violations after six passes, 653 of them in one bin of the collect block,
   where 41 clock gate copies, each placed at the centre of its 32 flops, and

@@ -97,7 +97,11 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        ``top_17``, rebuilt on the fixed grid and also without its ECO,
        reads -59.0 ps at 0.943 ns (444 endpoints under 0 ps, 560 under
        37 ps, SLVT 2.4%) against -22.0 ps at 0.980 ns in its sign-off
-       (``runs/top_17_signoff.rst``)
+       (``runs/top_17_signoff.rst``); the top of run ``top_19``, after its
+       ECO, meets 0.980 ns by +1.9 ps in its sign-off and reads +3.4 ps at
+       0.943 ns on sign-off's SS wires (0 endpoints under 0 ps, 83 under
+       37 ps, SLVT 1.8%, ``runs/top_19_signoff.rst``); its 1.06 GHz
+       revision is not built
    * - R7
      - With permuted reads, a change from 1 to 8 samples reads positions 0 to
        6 only after element 56 is written, and 2 reads a cycle then take 28
@@ -178,7 +182,12 @@ are named by their plusargs (``tb/dcc_top_tb.sv``); runs of the flow are in
        lane boundary is -23.6 ps at FF on 200 endpoints (lane 7's output
        registers into ``u_collect``) and -10.8 ps at SS, and each lane's
        registers sit 466.3 to 469.5 ps behind its clock pin at SS, so that
-       their median is 48 to 104 ps after the top's (713.7 ps)
+       their median is 48 to 104 ps after the top's (713.7 ps); on run
+       ``top_19`` after its ECO (``runs/top_19_signoff.rst``) the lanes'
+       register medians stand at 849 to 905 ps at SS against the top's
+       735.4 ps, and flat hold across the lane boundary is -58.7 ps at SS
+       and -60.0 ps at FF (179 endpoints, ``u_ingress`` into the lanes'
+       ``u_src_buffer``)
    * - m4
      - Scan ports fixed at 36 chains leave ports unread at 6 or 7 lanes.
      - minor

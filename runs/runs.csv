@@ -139,3 +139,7 @@ lane_19,bc06f3e,dcc_lane,eco_1g06,10.1,,5.2,,0,7380,,1.06 GHz revision: ECO at 9
 top_19,5fb8b5b,dcc_top,place,-31.4,-402.6,,,,,,top built from synthesis on lane_19's final views with the flow of the trials (test_mode repair after the tree); 19 min 37 s on 8 threads; setup repair from -486.0 ps left 25 endpoints (u_packer.merge_data[435])
 top_19,5fb8b5b,dcc_top,cts,-86.2,-856.7,-14.7,,,,,10 min 51 s on 8 threads; 1046 gate copies and 139 leaf buffers; 7 sink buffers; 13 chain stages; 15 pads; lanes -8.6 to +27.2 ps from the register median (816.3 ps); 900 hold buffers (u_ingress.port_data[255] -14.0 ps left); 4 setup endpoints left (u_ingress.port_first)
 top_19,5fb8b5b,dcc_top,grt,-40.7,-467.8,-36.2,0,,,,no overflow; 1476228 um in 8 min 9 s on 8 threads; 0 antenna violations; probe on the global route estimate: worst setup u_packer.merge_data[438] and worst hold lanes[3].u_lane/scan_in[2] at 940 ps
+top_19,5fb8b5b,dcc_top,route,,,,,21,,,six passes on 14 threads in 44 min 35 s (14943 1702 892 50 27 21); every one left at a lane input pin on a lane's west edge where a via stack reaches into the lane abstract's M5 and M6 obstruction; peak 27.6 GB
+top_19,5fb8b5b,dcc_top,eco,-38.4,-310.0,-28.1,,15,,,two passes on its own extraction at 940 ps: -69.0 ps and hold -55.8 ps before; 637 then 56 threshold swaps; 61 buffers chained on 8 slew nets; first pass routed on its second try after DRT-1231; hold left at lanes[7].u_lane/in_first (RSZ-0064)
+top_19,5fb8b5b,dcc_top,signoff,1.9,,-28.1,,15,10321,30996,whole sign-off with --record at 0.980 ns SIGNOFF FAIL with 20 groups passing: setup met at SS TT FF in func; hold -13.9 ps TT and -28.1 ps FF at lanes[7].u_lane/in_first; shift setup -78.6 ps scan_en to lanes[0].u_lane/scan_en; port skew 160.9 ps; clock slew 103.8 ps at TT on 3639 pins below ICGx4 leaf gates; drop 3.37% and 3.60%; 15 router violations and 5 shorts at lane pins; DRC deck clean on 512 windows; scan_out[32] without port buffer; power 424 mW
+top_19,5fb8b5b,dcc_top,flat,-12.9,-12.9,-60.0,,,,,flat timing on both levels' sign-off SPEF: between registers -12.9 ps setup and -58.7 ps hold at SS and -60.0 ps hold at FF on 179 endpoints all from u_ingress into the lanes' u_src_buffer; lane register medians 849 to 905 ps against the top's 735.4 ps at SS; shift mode fails as before

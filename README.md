@@ -7,12 +7,14 @@ under another block size (64 or 128 bytes), MSAA sample count (1, 2, 4, 8) or
 top level, `dcc_top`, holds eight hardened lanes, `dcc_lane`, each with six
 SRAMs, and takes one 256-byte tile every 4 cycles at 1.02 GHz.
 
-![Lane after detailed route](runs/lane_19_routed.png)
+![Top after detailed route and ECO](runs/top_19_routed.png)
 
-The picture is the final lane of run `lane_19`, drawn by
-`scripts/layout_picture.tcl`: the two source SRAMs at the west end, the tile
-regfiles staggered in the middle and the output regfiles at the east end;
-most long wires run on M6.
+The picture is the final top of run `top_19`, drawn by
+`scripts/layout_picture.tcl`: the eight lanes in two columns of four, the
+read port and the broadcast spine in the west strip, the east column's
+broadcast stage in the central strip, the collect block, packer and write
+port in the east strip, and the top's M7 supply straps over everything. The
+final lane of run `lane_19` is in `runs/lane_19_routed.png`.
 
 **Status: not signed off.** The specification, the RTL at full size, its
 testbench and the constraints are in place. The RTL was frozen at commit
@@ -31,16 +33,17 @@ a timing ECO on that database (`make lane-1g06`, 145 instances or 0.30%
 changed) and ends its own sign-off `SIGNOFF OPEN` with 27 groups passing,
 among them setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with
 the base revision, and the same three items open
-(`runs/lane_19_1g06_signoff.txt`). The top has been
-synthesized on the changed RTL and tried to its tree stage against views of
-the lane's placement and tree (trials `top_19e1` and `top_19e2`,
-`runs/top_19_tree_trials.rst`), but not laid out on the final lane: its
-last routed build and whole sign-off are run `top_17`'s (699 router
-violations, `SIGNOFF FAIL`, setup -22.0 ps and hold -36.5 ps at 0.980 ns,
-`runs/top_17_signoff.rst`), on the RTL before the change. The top's clock
-leaves (run `top_18`) are not yet routed, and the trials show that the tree
-stage's own hold figure misses paths from the lanes that a fresh session
-reads at -226.0 ps. Bench figures come from commit `73fd7c6` and later;
+(`runs/lane_19_1g06_signoff.txt`). The top was built on the changed RTL
+against the final lane's views (run `top_19`): its route with clock leaves
+converged to 21 router violations in 45 minutes (run `top_17`: 699 after
+4 hours), the two-pass ECO left 15, all at seven lane input pins, and its
+whole sign-off ends `SIGNOFF FAIL` with 20 groups passing. Setup is met at
+every corner in functional mode (+1.9 ps at SS) and the DRC deck finds no
+marker; one hold endpoint into lane 7 (-28.1 ps at FF), `scan_en` into the
+lanes in shift mode (-78.6 ps), port skew (160.9 ps), clock pin slew
+(103.8 ps at TT), static drop (3.60%), the router's markers and one
+unbuffered scan output stay open (`runs/top_19_signoff.rst`). The top's
+1.06 GHz revision is not built. Bench figures come from commit `73fd7c6` and later;
 flow figures name their run in `runs/`, whose table gives the commit of
 each.
 
@@ -53,16 +56,16 @@ each.
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,017 | runs `lane_02`, `top_13` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane (run `lane_19`): +3.9 ps placed at 0.940 ns, -0.1 ps after the tree, -109.4 ps on the global route estimate, -170.3 ps on the routed lane's extraction, -11.6 ps and +3.6 ps hold after the ECO stage at 0.940 ns (2,120 threshold swaps, 33 buffers chained on 26 nets); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+28.4 ps setup, +3.9 ps hold; run `lane_17`: +42.1 ps, +5.6 ps); top: -19.3 ps placed with padded cells on the final lane's views, -50.5 ps (TNS -2,559.5 ps) and -8.5 ps hold after its tree (run `top_16`; run `top_13` without padding: +1.9 ps placed, -17.3 ps after its tree, -19.2 ps on its global route estimate); top routed, without the ECO, in sign-off at 0.980 ns: -22.0 ps setup at SS, -36.5 ps hold at SS and -26.7 ps at FF (run `top_17`; -38.7, -38.2 and -35.8 ps in run `top_16`); flat timing between registers across both levels -22.0 ps setup and -36.5 ps hold at SS, -23.6 ps hold across the lane boundary at FF | runs `lane_19`, `top_13`, `top_16`, `top_17` |
-| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -18.6 ps before, +0.1 ps after 140 threshold swaps (145 instances or 0.30% changed, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.1 ps setup, +5.2 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top routed without its ECO: -59.0 ps at 0.943 ns on sign-off's SS wires (run `top_17`), no ECO run yet | run `lane_19`, `signoff/dcc_lane_1g06.toml` |
-| ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 6.1 ps on its final database (`scripts/clock_report.py`) | run `top_17` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane (run `lane_19`): +3.9 ps placed at 0.940 ns, -0.1 ps after the tree, -109.4 ps on the global route estimate, -170.3 ps on the routed lane's extraction, -11.6 ps and +3.6 ps hold after the ECO stage at 0.940 ns (2,120 threshold swaps, 33 buffers chained on 26 nets); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+28.4 ps setup, +3.9 ps hold; run `lane_17`: +42.1 ps, +5.6 ps); top (run `top_19`, clock leaves): -31.4 ps placed at 0.940 ns, -86.2 ps and -14.7 ps hold after the tree, -40.7 ps and -36.2 ps hold on the global route estimate, -69.0 ps and -55.8 ps hold on the routed top's extraction, -38.4 ps and -28.1 ps hold after the ECO stage at 0.940 ns (693 threshold swaps); sign-off at 0.980 ns: setup met in functional mode at SS, TT and FF (+1.9 ps at SS), hold met at SS and missed at TT and FF at one input of lane 7 (-13.9 ps, -28.1 ps), shift-mode setup -78.6 ps on `scan_en` into lane 0 at the 10 ns tester clock (run `top_17` without the ECO: -22.0 ps setup, -36.5 ps hold) | runs `lane_19`, `top_19`, `top_17` |
+| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -18.6 ps before, +0.1 ps after 140 threshold swaps (145 instances or 0.30% changed, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.1 ps setup, +5.2 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top: +3.4 ps at 0.943 ns on the base revision's sign-off SS wires (run `top_19`, `make period-slack`'s script, 0 endpoints under 0, 5 under 10 ps); the top's 1.06 GHz revision is not built | runs `lane_19`, `top_19`, `signoff/dcc_lane_1g06.toml` |
+| ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 6.4 ps at SS on its final database (`scripts/clock_report.py`) | run `top_19` |
 | Lane utilization | 48% | 54.4% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%); run `lane_17`: 47.8% placed, 54.2% after global route | run `lane_19` |
 | Channels | at most 12 um | 12 um in the top's floorplan | `flow/dcc_top/floorplan.py` |
-| SLVT share | at most 28% a level (24% planned) | lane 5.8% after the ECO stage, 5.9% in the 1.06 GHz revision; top 2.4% on its final database | runs `lane_19`, `top_17` |
-| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off (run `lane_19`) with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net | runs `lane_19`, `top_17` sign-off |
+| SLVT share | at most 28% a level (24% planned) | lane 5.8% after the ECO stage, 5.9% in the 1.06 GHz revision; top 1.8% on its final database | runs `lane_19`, `top_19` |
+| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off (run `lane_19`) with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net (the same in runs `top_17` and `top_19`) | runs `lane_19`, `top_19` sign-off |
 | Coverage | 90% lines and branches | 100%, 100% at both levels | `make bench` (sign-off item coverage) |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 and 16, lane draw 29 and 18 | `signoff --only mutants`, `doc/verification.rst` |
-| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: 699 router violations, 64 DRC markers in 7 rules on 512 of 2,556 windows and 31 shorts in the GDS trace, all in one bin of the collect block, no antenna violation | runs `lane_19`, `top_17` sign-off |
+| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: the kit's DRC deck finds no marker on 512 of 2,556 windows and the GDS matches the database; 15 router violations and 5 shorts in the GDS trace, all at seven lane input pins on the lanes' west edges (run `top_17`: 699 violations and 64 DRC markers in one bin of the collect block) | runs `lane_19`, `top_19` sign-off |
 
 The size is about twice the estimate. The lane holds 7,782 flip-flops (the
 decode array, the two encode banks, the unpack window and the staging), and
@@ -80,7 +83,10 @@ report (`scripts/clock_report.py`), placed timing within 5% at both levels
 route (run `lane_19`: 0 router violations in 10 passes), the lane's setup and
 hold at 0.980 ns in sign-off (+28.4 ps, +3.9 ps), its static drop and slew
 (run `lane_19`), and the lane's 1.06 GHz revision's setup at 0.943 ns
-(+10.1 ps).
+(+10.1 ps); at the top, setup at 0.980 ns in functional mode (+1.9 ps at
+SS, run `top_19`), the DRC deck on its sampled windows, equivalence,
+crossings, slew and load, and the floorplan, scan shift and clock report
+checks.
 
 RTL freeze is declared at commit `075be6c`. Its last change gave the east
 lane column's broadcast its own copy of the configuration enable
@@ -105,14 +111,15 @@ Changed in the latest pass (commits `73fd7c6` to the head of main):
   until the first answer after the release. This is an RTL change after
   freeze, with its reason and test in `runs/rtl_status_core_reset.rst`: the
   bench run `corereset` now holds the core in reset for 1,100 cycles with
-  STATUS and TILES read back to back and fails on the freeze RTL. The top
-  has been synthesized on it (33,011 cells) but not laid out, so its
-  equivalence, gate-level runs and crossing checks on the change are not
-  yet run.
+  STATUS and TILES read back to back and fails on the freeze RTL. The top's
+  sign-off on it (run `top_19`) passes equivalence, crossings, the bench,
+  coverage and mutants, and 23 of 24 gate-level runs (`testmode` as before).
 - Shift mode no longer holds `scan_en`: its tree to every scan enable pin
   and the capture cycle (`test_mode` 1, `scan_en` 0, with `core_rst_n`
   through the synchronizers' bypass) are timed at the 10 ns tester period
-  at both levels. They were timed in no mode before.
+  at both levels. They were timed in no mode before. The lane meets it;
+  the top misses it by 78.6 ps into the lanes' `scan_en` pins (run
+  `top_19`, open below).
 - `make signoff` runs every check and keeps each status in
   `build/signoff-runs/checks/`; a build that fails leaves the checks that
   need it without a status, which counts as a failure, and the target fails
@@ -129,13 +136,24 @@ Changed in the latest pass (commits `73fd7c6` to the head of main):
 - The repair after the top's tree now buffers the test_mode net, which the
   clock gates' copies load (trial `top_19e1`: 1,152 SE pins over the slew
   limit, up to 4.1 ns; `top_19e2`: none; `runs/top_19_tree_trials.rst`).
+  Sign-off's slew check passes on run `top_19` (worst 311.3 ps against
+  320 ps at FF).
+- The top's route with clock leaves converges (run `top_19`,
+  `runs/top_19_route.rst`): 21 router violations after six passes in
+  45 minutes, against 699 after 4 hours in run `top_17`; the collect
+  block's bin of run `top_17` holds none. The ECO stage ran on the top for
+  the first time (two passes, 693 threshold swaps) and left 15.
+- The tree trials' probe, which seemed to show hold paths that the tree
+  stage misses (-226.0 ps), had left clock wires at the platform's
+  51 ohm/um where the stage estimates them on M5; read again with the M5
+  setting, it agrees with the stage (`runs/top_19_tree_trials.rst`).
 - The documents give the control domain's power-up, `ctl_ack` around a
   control reset, the window's last cycle, BUSY, STATUS and TILES after
   either reset, where the 64 cycles after a write are counted, and
   ctl_clk stopping.
 
-Changed with run `top_18` (`runs/top_18_clock_leaves.rst`), judged so far at
-the tree stage and global route only:
+Changed with run `top_18` (`runs/top_18_clock_leaves.rst`), routed and
+signed off first in run `top_19`:
 
 - The top's clock tree ends at clock leaves: every register hangs on a
   leaf cell of its own group of at most 16 registers within 40 um, a copy
@@ -145,17 +163,16 @@ the tree stage and global route only:
   the bit-sliced collect block, where 653 of its 699 router violations
   lay. On a trial placement (runs `top_18e1` to `top_18e6`) the densest
   east-strip bins hold no clump of tree buffers and global route has no
-  overflow; whether the detailed route converges is not yet known.
+  overflow; run `top_19`'s detailed route converged to 21 violations.
 - The shallower tree sits behind a measured chain of BUFx12f at the port,
   so that the lanes, tapped ahead of it, get their clock a lane insertion
   ahead of the register median; early lanes get pad buffers.
 - Leaf cells that the tree builder left on its upper levels get a sink
   buffer; `repair_design` now runs after the tree for the nets that the
   gate copies share; the constraints are read again after the chain.
-- Open with it: run `top_18`'s tree stage on the final lane views misses
-  hold by 43.8 ps on the read port's input paths (their budget's reference
-  pin arrives at 478.1 ps, the registers at about 601 ps), and its hold
-  repair stops after 61 buffers.
+- Run `top_18`'s tree stage missed hold by 43.8 ps on the read port's
+  input paths; run `top_19`'s tree stage on the same flow reads -14.7 ps,
+  and its sign-off meets hold on those paths.
 
 Found and fixed with run `top_17` (`runs/top_17_route.rst`,
 `runs/top_17_signoff.rst`):
@@ -169,9 +186,8 @@ Found and fixed with run `top_17` (`runs/top_17_route.rst`,
   `rd_data[206]` into `u_ingress.port_data[206]`).
 - The global placer put the lanes' reset bypass gates into the channel
   keep-outs, which are soft. Logic cells there are now moved out after
-  global placement and after the tree's repair (tried on a copy of run
-  `top_17`'s global placement, where the channels then pass; the flow has
-  not run with it).
+  global placement and after the tree's repair; on run `top_19` the
+  floorplan check passes the channels.
 
 Found and fixed with run `top_16`'s sign-off (`runs/top_16_signoff.rst`):
 
@@ -296,36 +312,49 @@ Open, each listed with its figure in `signoff/pending`:
   passes on RTL (and on the synthesized netlist, whose gates' test enables
   are still tied low) and fails on the final netlist. A wrapper changes the RTL
   of both levels and needs a whole rebuild; it has not been made.
-- The top (run `top_17`, `runs/top_17_signoff.rst`): 699 router
-  violations after six passes, 653 of them in one bin of the collect block,
-  where 41 clock gate copies, each placed at the centre of its 32 flops, and
-  157 BUFx12f tree buffers stand among 281 flops. The BUFx12f tree changed
-  nothing there; the flow's tree has since been rebuilt around clock
-  leaves (above), not yet routed. The ECO stage has never run on the top, and with violations left in
-  that bin each of its detailed route passes would take about 35 minutes.
-  Sign-off without the ECO: setup -22.0 ps, hold -36.5 ps at SS and
-  -26.7 ps at FF, 471 scan enable pins over the slew limit, port skew
-  109.3 ps (the port registers' ungated region trees reach them about
-  110 ps before the register mean on extracted wires, 38 ps on placement
-  estimates), clock pin slew 79.2 ps at TT, static drop 3.37% and 3.60%,
-  and 18 logic cells in the lane channels (fixed in the flow since). Its
-  1.06 GHz revision follows the ECO.
-- The top on the changed RTL: synthesized (33,011 cells), not laid out on
-  the final lane, so its equivalence, crossings, gate-level runs, scan_en
-  timing in shift mode and whole sign-off on the change are not run. Its
-  tree trials (`runs/top_19_tree_trials.rst`) found three causes to work
-  on before the next route: the tree stage's own hold figure (-30.8 ps)
-  misses the lanes' paths into `u_collect.return_data`, which a fresh
-  session reads at -226.0 ps at FF; the registers spread from 786 to
-  1,038 ps at SS (5th to 95th percentile), with the latest below buffers
-  that the tree builder's net repair adds on 14 long wires after
-  balancing; and leaf buffers below those wires read 440 to 726 ps of clock
-  slew on placement estimates.
-- Flat timing (`scripts/flat_timing.py`, run `top_17` without the ECO):
-  between registers -22.0 ps setup and -36.5 ps hold at SS, -23.8 ps hold
-  at FF, -23.6 ps across the lane boundary at FF. It fails in shift mode,
-  where OpenSTA leaves the registers behind clock gates held open by
-  `test_mode` without a rising edge.
+- The top (run `top_19`, `runs/top_19_signoff.rst`), each with its cause
+  as far as it was read:
+  - 15 router violations and 5 shorts in the GDS trace, at seven lane
+    input pins on the lanes' west edges, where the router put a via stack
+    from M4 to M6 on an M4 pin 84 nm long that reaches into the lane
+    abstract's obstruction on M5 and M6. The ECO's routes did not move
+    them.
+  - Hold at one lane input: `u_ingress.east_first` into
+    `lanes[7].u_lane/in_first` misses by 13.9 ps at TT and 28.1 ps at FF
+    (the lane view asks 198 ps of hold there at FF). The ECO's hold repair
+    stopped at -28.0 ps on it (`RSZ-0064`) with 115.8 ps of setup slack on
+    the same net; why has not been read. Two other FF endpoints miss by
+    under 7 ps.
+  - `scan_en` into the lanes in shift mode, -78.6 ps at SS: the port's
+    input delay is 5 ns (its 50% budget), the top's one scan_en net of
+    14,049 SE pins and 8 lanes reaches lane 0 through 17 buffers in series
+    (1.79 ns), and the lane view asks 2.87 ns of setup on its `scan_en`
+    pin, the lane's own scan enable tree.
+  - Clock pin slew 103.8 ps at TT on 3,639 pins, every one but one below a
+    clock leaf's ICGx4 gate copy driving its 16 registers.
+  - Port skew 160.9 ps at SS (406 of 1,088 port registers over 49 ps), the
+    earliest `u_ingress.east_port_first` at 509.2 ps against a mean of
+    670.1 ps; the registers span 606.6 to 835.2 ps (`scripts/clock_report.py`).
+    The cause in the tree has not been read.
+  - Static drop 3.37% on VDD and 3.60% on VSS, as in run `top_17`, since
+    the grid is unchanged.
+  - `scan_out[32]` is driven straight from a functional register's output
+    net with no buffer between.
+  - The gate-level bench run `testmode`, as in the lane.
+  The top's 1.06 GHz revision has not been built.
+- Flat timing (`scripts/flat_timing.py`, run `top_19` after the ECO, on
+  both levels' sign-off SPEF): between registers -12.9 ps setup at SS
+  (`u_ingress.east_data[244]` into lane 7's `u_src_buffer/beat[244]`) and
+  -58.7 ps hold at SS and -60.0 ps at FF (179 endpoints), all across the
+  lane boundary from `u_ingress` into the lanes' `u_src_buffer`, worst
+  from `u_ingress.east_first` and `lane_take[4]`. Flat, the lanes'
+  registers sit at a median of 849 to 905 ps at SS against 735.4 ps for
+  the top's, so the lanes' clock arrives some 110 to 170 ps late for these
+  paths, while the tree stage had tapped them to the register median of
+  its placement estimate (816.3 ps). Sign-off on the lane views sees only
+  the miss into `in_first`. It fails in shift mode, where OpenSTA leaves
+  the registers behind clock gates held open by `test_mode` without a
+  rising edge.
 
 ## Using the repository
 

@@ -126,7 +126,8 @@ while { [gets $input line] >= 0 } {
   } else {
     set value [expr { $delay - $latency }]
   }
-  lappend lines [format "%s %.4f %s%s" $command $value $flags $port]
+  # Write six decimals, since the check sums the rounding over every endpoint
+  lappend lines [format "%s %.6f %s%s" $command $value $flags $port]
   incr resolved
 }
 close $input

@@ -132,7 +132,14 @@ Changed in the latest pass (commits `73fd7c6` to the head of main):
   writes standalone constraints for each revision, mode and corner, with
   every port budget resolved to a number against its clock
   (`scripts/handoff_sdc.tcl`, read back and compared port by port by
-  `scripts/handoff_sdc_check.tcl`).
+  `scripts/handoff_sdc_check.tcl`). It ran end to end on runs `lane_19`
+  and `top_19` (25 min): the lane's two revisions and the top's base
+  revision, each with GDS, netlist, SPEF of three corners, ECO scripts and
+  18 standalone constraint sets that read back to the same slack figures;
+  `REVISIONS` says the top's 1.06 GHz revision is not built. Its first run
+  stopped at the top's shift-mode FF set, whose total hold slack differed
+  by 0.013 ps from the summed rounding of four-decimal delays; they are
+  written with six now.
 - The repair after the top's tree now buffers the test_mode net, which the
   clock gates' copies load (trial `top_19e1`: 1,152 SE pins over the slew
   limit, up to 4.1 ns; `top_19e2`: none; `runs/top_19_tree_trials.rst`).

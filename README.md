@@ -135,7 +135,8 @@ Changed in the latest pass (commits `73fd7c6` to the head of main):
   `scripts/handoff_sdc_check.tcl`). It ran end to end on runs `lane_19`
   and `top_19` (25 min): the lane's two revisions and the top's base
   revision, each with GDS, netlist, SPEF of three corners, ECO scripts and
-  18 standalone constraint sets that read back to the same slack figures;
+  six standalone constraint sets, all 18 of which read back to the same
+  slack figures;
   `REVISIONS` says the top's 1.06 GHz revision is not built. Its first run
   stopped at the top's shift-mode FF set, whose total hold slack differed
   by 0.013 ps from the summed rounding of four-decimal delays; they are

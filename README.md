@@ -136,8 +136,8 @@ Changed in the latest pass (commits `73fd7c6` to the head of main):
   and `top_19` (25 min): the lane's two revisions and the top's base
   revision, each with GDS, netlist, SPEF of three corners, ECO scripts and
   six standalone constraint sets, all 18 of which read back to the same
-  slack figures;
-  `REVISIONS` says the top's 1.06 GHz revision is not built. Its first run
+  slack figures; `REVISIONS` says the top's 1.06 GHz revision is not
+  built. Its first run
   stopped at the top's shift-mode FF set, whose total hold slack differed
   by 0.013 ps from the summed rounding of four-decimal delays; they are
   written with six now.
@@ -331,8 +331,8 @@ Open, each listed with its figure in `signoff/pending`:
     `lanes[7].u_lane/in_first` misses by 13.9 ps at TT and 28.1 ps at FF
     (the lane view asks 198 ps of hold there at FF). The ECO's hold repair
     stopped at -28.0 ps on it (`RSZ-0064`) with 115.8 ps of setup slack on
-    the same net; why has not been read. Two other FF endpoints miss by
-    under 7 ps.
+    the same net; why has not been read. The two other FF endpoints miss
+    by 10.6 ps between them.
   - `scan_en` into the lanes in shift mode, -78.6 ps at SS: the port's
     input delay is 5 ns (its 50% budget), the top's one scan_en net of
     14,049 SE pins and 8 lanes reaches lane 0 through 17 buffers in series

@@ -20,8 +20,7 @@ final lane of run `lane_19` is in `runs/lane_19_routed.png`.
 testbench and the constraints are in place. The RTL was frozen at commit
 `075be6c` and changed once since, in the top's configuration crossing, for a
 failing bench run (below). The lane was built again from the checkout on a
-new machine (run `lane_19`, the flow of runs `lane_17` and `lane_18` with the
-constraints' shift mode changed): routed without a router violation in 10
+new machine (run `lane_19`): routed without a router violation in 10
 passes, repaired on its extracted wires by the two-pass ECO stage, streamed
 to GDS and signed off to `SIGNOFF OPEN` with 25 groups passing. Its whole
 sign-off run meets setup and hold at every corner at 0.980 ns (+28.4 ps,
@@ -35,8 +34,7 @@ among them setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with
 the base revision, and the same three items open
 (`runs/lane_19_1g06_signoff.txt`). The top was built on the changed RTL
 against the final lane's views (run `top_19`): its route with clock leaves
-converged to 21 router violations in 45 minutes (run `top_17`: 699 after
-4 hours), the two-pass ECO left 15, all at seven lane input pins, and its
+converged to 21 router violations in 45 minutes, the two-pass ECO left 15, all at seven lane input pins, and its
 whole sign-off ends `SIGNOFF FAIL` with 20 groups passing. Setup is met at
 every corner in functional mode (+1.9 ps at SS) and the DRC deck finds no
 marker; one hold endpoint into lane 7 (-28.1 ps at FF), `scan_en` into the
@@ -56,16 +54,16 @@ each.
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,017 | runs `lane_02`, `top_13` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane (run `lane_19`): +3.9 ps placed at 0.940 ns, -0.1 ps after the tree, -109.4 ps on the global route estimate, -170.3 ps on the routed lane's extraction, -11.6 ps and +3.6 ps hold after the ECO stage at 0.940 ns (2,120 threshold swaps, 33 buffers chained on 26 nets); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+28.4 ps setup, +3.9 ps hold; run `lane_17`: +42.1 ps, +5.6 ps); top (run `top_19`, clock leaves): -31.4 ps placed at 0.940 ns, -86.2 ps and -14.7 ps hold after the tree, -40.7 ps and -36.2 ps hold on the global route estimate, -69.0 ps and -55.8 ps hold on the routed top's extraction, -38.4 ps and -28.1 ps hold after the ECO stage at 0.940 ns (693 threshold swaps); sign-off at 0.980 ns: setup met in functional mode at SS, TT and FF (+1.9 ps at SS), hold met at SS and missed at TT and FF at one input of lane 7 (-13.9 ps, -28.1 ps), shift-mode setup -78.6 ps on `scan_en` into lane 0 at the 10 ns tester clock (run `top_17` without the ECO: -22.0 ps setup, -36.5 ps hold) | runs `lane_19`, `top_19`, `top_17` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane (run `lane_19`): +3.9 ps placed at 0.940 ns, -0.1 ps after the tree, -109.4 ps on the global route estimate, -170.3 ps on the routed lane's extraction, -11.6 ps and +3.6 ps hold after the ECO stage at 0.940 ns (2,120 threshold swaps, 33 buffers chained on 26 nets); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+28.4 ps setup, +3.9 ps hold); top (run `top_19`, clock leaves): -31.4 ps placed at 0.940 ns, -86.2 ps and -14.7 ps hold after the tree, -40.7 ps and -36.2 ps hold on the global route estimate, -69.0 ps and -55.8 ps hold on the routed top's extraction, -38.4 ps and -28.1 ps hold after the ECO stage at 0.940 ns (693 threshold swaps); sign-off at 0.980 ns: setup met in functional mode at SS, TT and FF (+1.9 ps at SS), hold met at SS and missed at TT and FF at one input of lane 7 (-13.9 ps, -28.1 ps), shift-mode setup -78.6 ps on `scan_en` into lane 0 at the 10 ns tester clock | runs `lane_19`, `top_19` |
 | core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -18.6 ps before, +0.1 ps after 140 threshold swaps (145 instances or 0.30% changed, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.1 ps setup, +5.2 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top: +3.4 ps at 0.943 ns on the base revision's sign-off SS wires (run `top_19`, `make period-slack`'s script, 0 endpoints under 0, 5 under 10 ps); the top's 1.06 GHz revision is not built | runs `lane_19`, `top_19`, `signoff/dcc_lane_1g06.toml` |
 | ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 6.4 ps at SS on its final database (`scripts/clock_report.py`) | run `top_19` |
-| Lane utilization | 48% | 54.4% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%); run `lane_17`: 47.8% placed, 54.2% after global route | run `lane_19` |
+| Lane utilization | 48% | 54.4% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | run `lane_19` |
 | Channels | at most 12 um | 12 um in the top's floorplan | `flow/dcc_top/floorplan.py` |
 | SLVT share | at most 28% a level (24% planned) | lane 5.8% after the ECO stage, 5.9% in the 1.06 GHz revision; top 1.8% on its final database | runs `lane_19`, `top_19` |
-| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off (run `lane_19`) with every third M6 strap pair over the source SRAMs (5.69% without them, run `lane_15`); top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net (the same in runs `top_17` and `top_19`) | runs `lane_19`, `top_19` sign-off |
+| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off (run `lane_19`) with every third M6 strap pair over the source SRAMs; top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net | runs `lane_19`, `top_19` sign-off |
 | Coverage | 90% lines and branches | 100%, 100% at both levels | `make bench` (sign-off item coverage) |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 and 16, lane draw 29 and 18 | `signoff --only mutants`, `doc/verification.rst` |
-| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: the kit's DRC deck finds no marker on 512 of 2,556 windows and the GDS matches the database; 15 router violations and 5 shorts in the GDS trace, all at seven lane input pins on the lanes' west edges (run `top_17`: 699 violations and 64 DRC markers in one bin of the collect block) | runs `lane_19`, `top_19` sign-off |
+| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: the kit's DRC deck finds no marker on 512 of 2,556 windows and the GDS matches the database; 15 router violations and 5 shorts in the GDS trace, all at seven lane input pins on the lanes' west edges | runs `lane_19`, `top_19` sign-off |
 
 The size is about twice the estimate. The lane holds 7,782 flip-flops (the
 decode array, the two encode banks, the unpack window and the staging), and
@@ -82,228 +80,101 @@ report (`scripts/clock_report.py`), placed timing within 5% at both levels
 (lane +3.9 ps, run `lane_19`; top +1.9 ps, run `top_13`), the lane's detailed
 route (run `lane_19`: 0 router violations in 10 passes), the lane's setup and
 hold at 0.980 ns in sign-off (+28.4 ps, +3.9 ps), its static drop and slew
-(run `lane_19`), and the lane's 1.06 GHz revision's setup at 0.943 ns
-(+10.1 ps); at the top, setup at 0.980 ns in functional mode (+1.9 ps at
-SS, run `top_19`), the DRC deck on its sampled windows, equivalence,
-crossings, slew and load, and the floorplan, scan shift and clock report
-checks.
+(run `lane_19`), the lane's shift mode (`scan_en` and the capture cycle at
+the 10 ns tester period), and the lane's 1.06 GHz revision's setup at
+0.943 ns (+10.1 ps); at the top, setup at 0.980 ns in functional mode
+(+1.9 ps at SS, run `top_19`), the DRC deck on its sampled windows,
+equivalence, crossings, slew and load (worst 311.3 ps against 320 ps at
+FF), and the floorplan, scan shift and clock report checks. `make handoff`
+ran end to end on runs `lane_19` and `top_19`: the lane's two revisions
+and the top's base revision, each with six standalone constraint sets, all
+18 of which read back to the project's slack figures.
 
-RTL freeze is declared at commit `075be6c`. Its last change gave the east
-lane column's broadcast its own copy of the configuration enable
-(`u_cdc.east_config_enable`), because the shared register drove clock gate
-enables 300 um away and set the top's worst paths after its tree
-(`runs/top_12_clock_tree.rst`). From here on an RTL change needs a reason from
-a report, a review or a failing test, recorded in `runs/`. One such change,
-one copy of the source and target configuration per lane for run `top_13`'s
--189.2 ps into the lanes' `cfg_` pins on its global route, was tried at commit
-`2acc943` and reverted, because run `top_14` on it read -207.2 ps on the same
-pins and -608.1 ps into a lane's `core_rst_n` (`runs/top_14_lane_copies.rst`).
-The one change kept since freeze is in the top's configuration crossing
-(commit `73fd7c6`, `runs/rtl_status_core_reset.rst`), for the failing bench
-run described below; the lane's RTL is that of `075be6c`.
+RTL freeze is declared at commit `075be6c`. An RTL change after it needs a
+reason from a report, a review or a failing test, recorded in `runs/`. One
+change has been made since, in the top's configuration crossing (commit
+`73fd7c6`, `runs/rtl_status_core_reset.rst`): `dcc_cdc`'s core side answers
+every round, in a core reset with READY 0, BUSY 0 and TILES 0, and the
+configuration copy stays disabled until the first answer after the release;
+the bench run `corereset` holds the core in reset for 1,100 cycles with
+STATUS and TILES read back to back and fails on the freeze RTL. The lane's
+RTL is that of `075be6c`.
 
-Changed in the latest pass (commits `73fd7c6` to the head of main):
-
-- STATUS and TILES kept their values from before a core reset for the
-  whole reset (READY 1 and the old count), because `dcc_cdc`'s core side
-  stopped answering in reset. It now answers every round, in reset with
-  READY 0, BUSY 0 and TILES 0, and the configuration copy stays disabled
-  until the first answer after the release. This is an RTL change after
-  freeze, with its reason and test in `runs/rtl_status_core_reset.rst`: the
-  bench run `corereset` now holds the core in reset for 1,100 cycles with
-  STATUS and TILES read back to back and fails on the freeze RTL. The top's
-  sign-off on it (run `top_19`) passes equivalence, crossings, the bench,
-  coverage and mutants, and 23 of 24 gate-level runs (`testmode` as before).
-- Shift mode no longer holds `scan_en`: its tree to every scan enable pin
-  and the capture cycle (`test_mode` 1, `scan_en` 0, with `core_rst_n`
-  through the synchronizers' bypass) are timed at the 10 ns tester period
-  at both levels. They were timed in no mode before. The lane meets it;
-  the top misses it by 78.6 ps into the lanes' `scan_en` pins (run
-  `top_19`, open below).
-- `make signoff` runs every check and keeps each status in
-  `build/signoff-runs/checks/`; a build that fails leaves the checks that
-  need it without a status, which counts as a failure, and the target fails
-  at the end naming every failed check (`scripts/check_status.sh`).
-- Every row of `signoff/pending` names the items it covers (for example
-  `dcc_lane:clocks:slew/*/TT`), so another failure of the same check shows
-  as a failure; the lane's utilization miss has a row of its own
-  (`lane_utilization`).
-- `make handoff` collects both revisions of each level that exist and
-  writes standalone constraints for each revision, mode and corner, with
-  every port budget resolved to a number against its clock
-  (`scripts/handoff_sdc.tcl`, read back and compared port by port by
-  `scripts/handoff_sdc_check.tcl`). It ran end to end on runs `lane_19`
-  and `top_19` (25 min): the lane's two revisions and the top's base
-  revision, each with GDS, netlist, SPEF of three corners, ECO scripts and
-  six standalone constraint sets, all 18 of which read back to the same
-  slack figures; `REVISIONS` says the top's 1.06 GHz revision is not
-  built. Its first run
-  stopped at the top's shift-mode FF set, whose total hold slack differed
-  by 0.013 ps from the summed rounding of four-decimal delays; they are
-  written with six now.
-- The repair after the top's tree now buffers the test_mode net, which the
-  clock gates' copies load (trial `top_19e1`: 1,152 SE pins over the slew
-  limit, up to 4.1 ns; `top_19e2`: none; `runs/top_19_tree_trials.rst`).
-  Sign-off's slew check passes on run `top_19` (worst 311.3 ps against
-  320 ps at FF).
-- The top's route with clock leaves converges (run `top_19`,
-  `runs/top_19_route.rst`): 21 router violations after six passes in
-  45 minutes, against 699 after 4 hours in run `top_17`; the collect
-  block's bin of run `top_17` holds none. The ECO stage ran on the top for
-  the first time (two passes, 693 threshold swaps) and left 15.
-- The tree trials' probe, which seemed to show hold paths that the tree
-  stage misses (-226.0 ps), had left clock wires at the platform's
-  51 ohm/um where the stage estimates them on M5; read again with the M5
-  setting, it agrees with the stage (`runs/top_19_tree_trials.rst`).
-- The documents give the control domain's power-up, `ctl_ack` around a
-  control reset, the window's last cycle, BUSY, STATUS and TILES after
-  either reset, where the 64 cycles after a write are counted, and
-  ctl_clk stopping.
-
-Changed with run `top_18` (`runs/top_18_clock_leaves.rst`), routed and
-signed off first in run `top_19`:
+How the flow builds the levels and how the checks run, with the file or
+run record behind each:
 
 - The top's clock tree ends at clock leaves: every register hangs on a
   leaf cell of its own group of at most 16 registers within 40 um, a copy
-  of its clock gate (ICGx4) or a BUFx4f, and the tree builder builds no
-  tree below them. Run `top_17` split each gate into copies of 32 flops
-  with subtrees of their own, whose roots met at the same few centres of
-  the bit-sliced collect block, where 653 of its 699 router violations
-  lay. On a trial placement (runs `top_18e1` to `top_18e6`) the densest
-  east-strip bins hold no clump of tree buffers and global route has no
-  overflow; run `top_19`'s detailed route converged to 21 violations.
-- The shallower tree sits behind a measured chain of BUFx12f at the port,
-  so that the lanes, tapped ahead of it, get their clock a lane insertion
-  ahead of the register median; early lanes get pad buffers.
-- Leaf cells that the tree builder left on its upper levels get a sink
-  buffer; `repair_design` now runs after the tree for the nets that the
-  gate copies share; the constraints are read again after the chain.
-- Run `top_18`'s tree stage missed hold by 43.8 ps on the read port's
-  input paths; run `top_19`'s tree stage on the same flow reads -14.7 ps,
-  and its sign-off meets hold on those paths.
-
-Found and fixed with run `top_17` (`runs/top_17_route.rst`,
-`runs/top_17_signoff.rst`):
-
-- The top built on the fixed grid (run `top_17`) closes the grid and macro
-  checks: the lanes' supplies and every clock tree buffer reach VDD and VSS.
-- Flat timing named no worst setup endpoint. It now prints the worst
-  endpoints and judges paths between registers and memories. Port paths are
-  printed but not judged, since flat their budgets stand at the mean arrival
-  of every register, the lanes' included (run `top_16`'s -119.1 ps was
-  `rd_data[206]` into `u_ingress.port_data[206]`).
-- The global placer put the lanes' reset bypass gates into the channel
-  keep-outs, which are soft. Logic cells there are now moved out after
-  global placement and after the tree's repair; on run `top_19` the
-  floorplan check passes the channels.
-
-Found and fixed with run `top_16`'s sign-off (`runs/top_16_signoff.rst`):
-
-- The lanes' supply pins reached the top's grid nowhere. The lanes had a
-  macro grid with M7 straps of their own, counted from each lane's origin,
-  so pdngen cut the top's M7 straps at every lane and the lanes' straps,
-  5.2 and 12.5 um off the top's, met none of them. The lane grid now holds
-  only the M6 to M7 vias under the top's straps, which run the whole height
-  of the die, and the floorplan stage stops on a supply net that does not
-  connect (`check_power_grid`, seen to stop on the old grid).
-- 2,454 clock tree buffers of the top had no supply net, because the tree
-  repair marks them do not touch and `global_connect` skips such cells; the
-  supplies are now connected before the buffers are marked.
-- The top's ctl_clk scan chain (32) was timed against core_clk, so its ports
-  had only the crossing's maximum delay and the crossing check read
-  `scan_out[32]` as taking `u_cdc.config_hold` unqualified. Its ports are
-  now timed against ctl_clk; the crossing check passes on run `top_16`'s
-  netlist with that change.
-- The top's unread register bits and the five constant `wr_bits` outputs
-  are listed under `[[allow]]` with their reasons; `doc/interface.rst` now
-  says that a beat's length is in whole 32-bit words.
-- The top's detailed route ends after its sixth pass, so that route, final
-  stage and sign-off fit in a working session; `make handoff` collects the
-  hand-off views of both levels.
-
-Fixed with run `top_16`'s route (`runs/top_16_route.rst`):
-
-- The sign-off tool once failed to start its own first bench run in the
-  mutants of a CI run (`prlimit: failed to execute ... Text file busy`, on
-  a script it had just written), which failed CI on commit `9a40200`. The
-  mutants target runs once more on that message only; any other failure,
-  or a second one, fails it (seen on stand-in commands that print that
-  message, another one, or pass).
-
-- The top's detailed route did not converge (runs `top_11` and `top_15`),
-  with the collect block of the east strip at 57 to 75% in 20 um bins once
-  tree and hold buffers were in. Cells are now padded, two sites a side in
-  global placement and one in every legalization: the densest collect bins
-  stand at 45 to 49% after placement against 54 to 62% unpadded, and the
-  detailed route fell from 23,742 violations after its first pass to 4,384
-  after the second and 3,624 after the third (run `top_11`: 26,006, then no
-  progress).
-- The lanes' timing views carry no slew limit, so nets into the lanes went
-  unrepaired (2,116 ps on a broadcast net to four lanes). The top's
-  constraints now set the cells' limit, 320 ps, on the design.
-- Port buffers stood where global placement left them, up to 270 um from
-  their ports, and repair never buffers that net (676 ps at `scan_out[0]`);
-  they are now moved to their ports before repair. The top's own scan ports
-  move beside their chains' end flops after stitching, which comes after the
-  pins are placed.
-
-The lane was signed off with run `lane_17` (`runs/lane_17_power_straps.rst`):
-
-- The lane was built again from the checkout on a new machine. With the
-  flow of commit `37c832b` (run `lane_16`) placement and the tree gave the
-  figures of runs `lane_12` and `lane_14` again (+2.8 ps placed, -2.3 ps
-  after the tree); the global route differed slightly (609,349 um against
-  607,967 um of wire).
-- Static drop: the eastern source SRAM drew its supply by M5 alone from the
-  straps south of the pair and dropped 5.69% in run `lane_15`. Every third
-  M6 strap pair now runs over the pair, and the rest of M6 there stays free
-  for the western SRAM's read data. OpenROAD's own drop estimate on the
-  placed lane went from 10.07% to 0.91%; sign-off's drop check passes, with
-  no overflow in global route and 8 detailed route passes.
-- Slew: the ECO stage chains buffers along nets that repair leaves over the
-  slew limit, which it estimates from the Steiner tree rather than the
-  routed wire (26 buffers on 20 nets); sign-off's slew check passes (47 pins
-  over in run `lane_15`).
-- The ECO's detailed route could stop on DRT-1231 at an untouched scan
-  enable pin, and a second route in the same session stalled at about 2,000
-  violations; the pass now lists that net and tries again in a session of
-  its own (`flow/common/eco.mk`).
-- The 1.06 GHz revision (`make lane-1g06`, `signoff/dcc_lane_1g06.toml`):
-  an ECO on the final lane in a flow variant of its own, with a `[frozen]`
-  table on the base revision's database and its own change counts
-  (`scripts/eco_changes.py`, which is seen to fail on the placed lane
-  against the final one).
-
-Earlier passes fixed the top's clock tree (`runs/top_13_tree.rst`), the
-top's long nets into the lanes' pins by keeping M7 open over the lanes in
-global route (`runs/top_15_m7_over_lanes.rst`) and the lane's hold at FF
-(`runs/lane_15_eco.rst`).
+  of its clock gate (ICGx4) or a BUFx4f, and the tree builder builds
+  nothing below them (`flow/dcc_top/clock_leaves.tcl`,
+  `runs/top_18_clock_leaves.rst`). The tree sits behind a measured chain of
+  BUFx12f at the clock port, so that the lanes, tapped ahead of it, get
+  their clock a lane insertion ahead of the register median; early lanes
+  get pad buffers. Leaf cells left on the tree's upper levels get a sink
+  buffer.
+- The repair after the top's tree covers the nets that the gate copies
+  share and the `test_mode` net into their SE pins, with `test_mode`'s case
+  analysis lifted for it (`runs/top_19_tree_trials.rst`).
+- The top's cells are padded two sites a side in global placement and one
+  in every legalization, and logic cells are moved out of the channel
+  keep-outs after global placement and after the tree's repair
+  (`runs/top_16_route.rst`, `runs/top_17_route.rst`).
+- Port buffers are moved to their ports before repair, and the top's own
+  scan ports beside their chains' end flops after stitching. The top's
+  constraints set the cells' slew limit, 320 ps, on the design, since the
+  lanes' timing views carry none (`runs/top_16_route.rst`).
+- Global route keeps M7 open over the lanes for the top's long nets into
+  the lanes' pins (`runs/top_15_m7_over_lanes.rst`).
+- The top's M7 straps run the whole height of the die; the lane grid holds
+  only the M6 to M7 vias under them, and the floorplan stage stops on a
+  supply net that does not connect (`check_power_grid`, seen to stop on a
+  lane grid whose straps met none of the top's). Tree buffers get
+  their supplies before repair marks them do not touch
+  (`runs/top_16_signoff.rst`). In the lane every third M6 strap pair runs
+  over the source SRAMs (`runs/lane_17_power_straps.rst`).
+- The top's ctl_clk scan chain (32) has its ports timed against ctl_clk;
+  the top's unread register bits and the five constant `wr_bits` outputs
+  are listed under `[[allow]]` with their reasons.
+- The top's detailed route ends after its sixth pass, converged or not
+  (`flow/dcc_top/config.mk`).
+- The ECO stage repairs both levels on the routed database in two passes
+  on its own extraction: threshold swaps, hold repair and buffers chained
+  along nets over the slew limit, which it estimates from the Steiner tree
+  rather than the routed wire; its detailed route tries again in a
+  session of its own after `DRT-1231` (`flow/common/eco.mk`,
+  `runs/lane_15_eco.rst`). The lane's 1.06 GHz revision is that ECO on the
+  final lane in the flow variant `1g06`, with a `[frozen]` table on the
+  base revision's database and its own change counts
+  (`scripts/eco_changes.py`, seen to fail on the placed lane against the
+  final one).
+- Flat timing (`scripts/flat_timing.py`) prints the worst endpoints and
+  judges paths between registers and memories; port paths are printed but
+  not judged, since flat their budgets stand at the mean arrival of every
+  register, the lanes' included.
+- The mutants target runs once more when the sign-off tool fails to start
+  its own bench script (`Text file busy`), on that message only; any other
+  failure, or a second one, fails it (`Makefile`, tried on stand-in
+  commands that print that message, another one, or pass).
+- Each row of `signoff/pending` names the items it covers (for example
+  `dcc_top:routing:rules/Short/M6`), so that another failure of the same
+  check reads as a failure.
 
 Open, each listed with its figure in `signoff/pending`:
 
 - Lane clocks: port skew 58.8 ps on 104 of 782 port registers (49 ps
   allowed) and clock pin slew 88.0 ps at TT on 73 pins (60 ps allowed), the
-  worst `u_decode/staging[224]` (run `lane_19`; run `lane_17` read 57.0 ps
-  and 79.9 ps on 35 pins). That pin hangs on a leaf net of 16 registers
-  over 14.9 x 4.6 um driven by one BUFx24, a small load for that driver;
-  the slew comes from its routed wire, 94.0 um (68.5 um of it on M5)
-  for that box (the lane routes clock nets on M4 to M6), with 1.74 to
-  2.09 kohm from the driver to each clock pin in sign-off's TT extraction.
-  60 of the 73 pins lie on that net and the three leaf nets beside it,
-  each with 94 to 103 um of wire in a box of about 20 x 5 um (read on run
-  `lane_19`'s final database and sign-off SPEF). In run
-  `lane_17` the worst five pins
-  (`u_src_buffer/tile_offset[3]` and its neighbours) hung
-  directly on a branch net below the clock gate `u_src_buffer/_0617_`,
-  driven by one BUFx24 over 137 x 12 um, which the tree builder did not
-  split. Both stand in the 1.06 GHz revision too, whose clock tree the ECO
-  keeps. The causes were read on a copy of the placed lane
-  (`runs/lane_17_clock_tree.rst`): the tree builder clusters no register
-  net under 200 sinks, so the 128-flop gate split leaves every leaf to a
-  bare H-tree, and its latency balancer left one packed gate of beat
-  registers 62.5 ps early. A split by leaf width and a delay step for early
-  gates cleared both at the tree stage, with a hold figure still
-  unexplained; neither is in the flow.
+  worst `u_decode/staging[224]` (run `lane_19`; the same in its 1.06 GHz
+  revision, whose clock tree the ECO keeps). 60 of the 73 pins lie on four
+  `u_decode` leaf nets of 16 registers, each driven by one BUFx24, a small
+  load for that driver, with 94 to 103 um of routed wire in a box of about
+  20 x 5 um (the lane routes clock nets on M4 to M6) and 1.74 to 2.09 kohm
+  from the driver to each clock pin in sign-off's TT extraction (read on
+  run `lane_19`'s final database and sign-off SPEF). The tree builder
+  clusters no register net under 200 sinks, so the lane's 128-flop gate
+  split leaves every leaf to a bare H-tree, and its latency balancer leaves
+  packed gates of beat registers early (`runs/lane_17_clock_tree.rst`); a
+  split by leaf width and a delay step for early gates cleared both on a
+  trial tree, with a hold figure unexplained, and neither is in the flow.
 - Lane utilization: 54.4% on the final lane against 48 +/- 3% (run
   `lane_19`; `lane_utilization` in `signoff/pending`).
 - Lane `test_mode`: with `test_mode` = 1 the clock gates are open, so the
@@ -344,8 +215,8 @@ Open, each listed with its figure in `signoff/pending`:
     earliest `u_ingress.east_port_first` at 509.2 ps against a mean of
     670.1 ps; the registers span 606.6 to 835.2 ps (`scripts/clock_report.py`).
     The cause in the tree has not been read.
-  - Static drop 3.37% on VDD and 3.60% on VSS, as in run `top_17`, since
-    the grid is unchanged.
+  - Static drop 3.37% on VDD and 3.60% on VSS, worst inside the lanes,
+    fed over the top's 33 M7 pin shapes of each net.
   - `scan_out[32]` is driven straight from a functional register's output
     net with no buffer between.
   - The gate-level bench run `testmode`, as in the lane.

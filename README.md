@@ -197,7 +197,9 @@ Open, each listed with its figure in `signoff/pending`:
     input pins on the lanes' west edges, where the router put a via stack
     from M4 to M6 on an M4 pin 84 nm long that reaches into the lane
     abstract's obstruction on M5 and M6. The ECO's routes did not move
-    them.
+    them. Sign-off's routing check alone on the final database reads OPEN
+    under the rows `rules/Short/M4`, `M5`, `M6` and `shorts`
+    (`runs/top_19_routing_pending.txt`).
   - Hold at one lane input: `u_ingress.east_first` into
     `lanes[7].u_lane/in_first` misses by 13.9 ps at TT and 28.1 ps at FF
     (the lane view asks 198 ps of hold there at FF). The ECO's hold repair

@@ -19,8 +19,8 @@ final lane of run `lane_19` is in `runs/lane_19_routed.png`.
 **Status: not signed off.** The specification, the RTL at full size, its
 testbench and the constraints are in place. The RTL was frozen at commit
 `075be6c` and changed once since, in the top's configuration crossing, for a
-failing bench run (below). The lane was built again from the checkout on a
-new machine (run `lane_19`): routed without a router violation in 10
+failing bench run (below). The lane was built from the checkout (run
+`lane_19`): routed without a router violation in 10
 passes, repaired on its extracted wires by the two-pass ECO stage, streamed
 to GDS and signed off to `SIGNOFF OPEN` with 25 groups passing. Its whole
 sign-off run meets setup and hold at every corner at 0.980 ns (+28.4 ps,
@@ -34,8 +34,8 @@ among them setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with
 the base revision, and the same three items open
 (`runs/lane_19_1g06_signoff.txt`). The top was built on the changed RTL
 against the final lane's views (run `top_19`): its route with clock leaves
-converged to 21 router violations in 45 minutes, the two-pass ECO left 15, all at seven lane input pins, and its
-whole sign-off ends `SIGNOFF FAIL` with 20 groups passing. Setup is met at
+converged to 21 router violations in 45 minutes, the two-pass ECO left
+15, all at seven lane input pins, and its whole sign-off ends `SIGNOFF FAIL` with 20 groups passing. Setup is met at
 every corner in functional mode (+1.9 ps at SS) and the DRC deck finds no
 marker; one hold endpoint into lane 7 (-28.1 ps at FF), `scan_en` into the
 lanes in shift mode (-78.6 ps), port skew (160.9 ps), clock pin slew

@@ -35,7 +35,8 @@ the base revision, and the same three items open
 (`runs/lane_19_1g06_signoff.txt`). The top was built on the changed RTL
 against the final lane's views (run `top_19`): its route with clock leaves
 converged to 21 router violations in 45 minutes, the two-pass ECO left
-15, all at seven lane input pins, and its whole sign-off ends `SIGNOFF FAIL` with 20 groups passing. Setup is met at
+15, all at seven lane input pins, and its whole sign-off ends
+`SIGNOFF FAIL` with 20 groups passing. Setup is met at
 every corner in functional mode (+1.9 ps at SS) and the DRC deck finds no
 marker; one hold endpoint into lane 7 (-28.1 ps at FF), `scan_en` into the
 lanes in shift mode (-78.6 ps), port skew (160.9 ps), clock pin slew

@@ -6,7 +6,11 @@
 TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_ROOT := $(abspath $(TOP_DIR)/../..)
 TOP_WORK ?= $(TOP_ROOT)/build/flow/dcc_top
-TOP_CORES ?= 4
+# Thread counts of the recorded runs (runs/runs.csv), so that a whole build
+# lays out what they record: 8 threads up to global route, 14 for the
+# detailed route and the ECO, which take 28 to 34 GB there.
+TOP_CORES ?= 8
+TOP_ROUTE_CORES ?= 14
 TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/flow/dcc_lane/results/asap7/dcc_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dcc_top/base
 TOP_CONFIG := $(TOP_DIR)/config.mk
@@ -48,11 +52,11 @@ top-grt:
 
 # Detailed route, antenna repair and filler cells
 top-route:
-	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed top (flow/common/eco.mk)
 top-eco:
-	$(call eco_passes,$(ORFS_TOP),5_route,$(TOP_RESULTS))
+	$(call eco_passes,$(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES),5_route,$(TOP_RESULTS))
 
 # The routed top as the final stage's input, with the ECO left out: the
 # platform's fill step, which has no metal fill on this kit, copies

@@ -160,14 +160,30 @@ proc scan_chain_flops { block in_port out_port } {
 }
 
 # Remove link buffers that drive nothing once the chain is joined again
+# Removing a buffer can leave the buffer that drove it idle, so the buffers
+# are taken by name and gone over again until a pass removes none: the
+# result is then every buffer whose output reaches no other pin, whatever
+# the order. (A list of database handles sorts by their addresses, which
+# differ from run to run.)
 proc scan_remove_idle { buffers } {
+  set by_name [dict create]
+  foreach inst $buffers {
+    dict set by_name [$inst getName] $inst
+  }
   set removed 0
-  foreach inst [lsort -unique $buffers] {
-    set out [[$inst getFirstOutput] getNet]
-    if { $out != "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0 } {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      incr removed
+  set again 1
+  while { $again } {
+    set again 0
+    foreach name [lsort [dict keys $by_name]] {
+      set inst [dict get $by_name $name]
+      set out [[$inst getFirstOutput] getNet]
+      if { $out != "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0 } {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        dict unset by_name $name
+        incr removed
+        set again 1
+      }
     }
   }
   return $removed

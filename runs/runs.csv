@@ -143,3 +143,13 @@ top_19,5fb8b5b,dcc_top,route,,,,,21,,,six passes on 14 threads in 44 min 35 s (1
 top_19,5fb8b5b,dcc_top,eco,-38.4,-310.0,-28.1,,15,,,two passes on its own extraction at 940 ps: -69.0 ps and hold -55.8 ps before; 637 then 56 threshold swaps; 61 buffers chained on 8 slew nets; first pass routed on its second try after DRT-1231; hold left at lanes[7].u_lane/in_first (RSZ-0064)
 top_19,5fb8b5b,dcc_top,signoff,1.9,,-28.1,,15,10321,30996,whole sign-off with --record at 0.980 ns SIGNOFF FAIL with 20 groups passing: setup met at SS TT FF in func; hold -13.9 ps TT and -28.1 ps FF at lanes[7].u_lane/in_first; shift setup -78.6 ps scan_en to lanes[0].u_lane/scan_en; port skew 160.9 ps; clock slew 103.8 ps at TT on 3639 pins below ICGx4 leaf gates; drop 3.37% and 3.60%; 15 router violations and 5 shorts at lane pins; DRC deck clean on 512 windows; scan_out[32] without port buffer; power 424 mW
 top_19,5fb8b5b,dcc_top,flat,-12.9,-12.9,-60.0,,,,,flat timing on both levels' sign-off SPEF: between registers -12.9 ps setup and -58.7 ps hold at SS and -60.0 ps hold at FF on 179 endpoints all from u_ingress into the lanes' u_src_buffer; lane register medians 849 to 905 ps against the top's 735.4 ps at SS; shift mode fails as before
+lane_20,89ae6b3,dcc_lane,place,3.9,0.0,,,,,,lane rebuilt from an empty build folder on a new machine (lane flow of lane_19); figures as lane_19
+lane_20,89ae6b3,dcc_lane,cts,-0.1,-0.1,5.0,,,,,as lane_19; scan restitch removed 10 12 6 and 2 idle link buffers
+lane_20,89ae6b3,dcc_lane,route,,,,0,0,,,10 passes on 8 threads (24140 4781 3946 320 42 40 23 1 1 0) as lane_19
+lane_20,89ae6b3,dcc_lane,eco,-11.6,-15.6,3.6,,0,,,as lane_19: 2120 threshold swaps; 33 buffers chained on 26 nets; first pass on its third try after DRT-1231
+lane_20,89ae6b3,dcc_lane,final,28.4,,3.9,,0,7379,,signoff run as make lane-checks runs it: SIGNOFF OPEN with 26 pass; record check passes against lane_19; worst slew at SS 319.86 ps (place8290/A) with 18 pins within 10 ps
+top_20,89ae6b3,dcc_top,place,-31.4,-402.6,,,,,,top rebuilt on lane_20's views with the flow of top_19 on 8 threads; figures as top_19; a placement on 4 threads wrote the same 3_place.odb byte for byte
+top_20,89ae6b3,dcc_top,cts,-86.2,-856.7,-14.7,,,,,as top_19 (900 hold buffers; register median 816.3 ps; lanes -8.6 to +27.2 ps); the stage run again from the same placement removed 8 idle link buffers on chain 33 against 7 and wrote another database
+top_20,89ae6b3,dcc_top,grt,,,,0,,,,1476164 um (top_19 1476228 um); run again on the same tree database: the same 5_1_grt.odb byte for byte
+top_20,89ae6b3,dcc_top,route,,,,,,,,first pass 14237 violations on 14 threads (top_19 14943); stopped in the second pass since the layout had parted from top_19's at the tree stage
+top_20f,d43ae2e,dcc_top,cts,-86.2,-856.7,-14.7,,,,,tree stage with the scan restitch mended run twice from top_20's placement in two build folders on 6 threads each: the same 4_cts.odb byte for byte; 30 idle link buffers removed on chain 33

@@ -6,9 +6,8 @@
 TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_ROOT := $(abspath $(TOP_DIR)/../..)
 TOP_WORK ?= $(TOP_ROOT)/build/flow/dcc_top
-# Thread counts of the recorded runs (runs/runs.csv), so that a whole build
-# lays out what they record: 8 threads up to global route, 14 for the
-# detailed route and the ECO, which take 28 to 34 GB there.
+# Thread counts of the recorded runs (runs/runs.csv): 8 threads up to global
+# route, 14 for the detailed route and the ECO, which take 28 to 34 GB there.
 TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 14
 TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/flow/dcc_lane/results/asap7/dcc_lane/base

@@ -20,31 +20,42 @@ final lane of run `lane_19` is in `runs/lane_19_routed.png`.
 testbench and the constraints are in place. The RTL was frozen at commit
 `075be6c` and changed once since, in the top's configuration crossing, for a
 failing bench run (below). The lane was built from the checkout (run
-`lane_19`): routed without a router violation in 10
-passes, repaired on its extracted wires by the two-pass ECO stage, streamed
-to GDS and signed off to `SIGNOFF OPEN` with 25 groups passing. Its whole
-sign-off run meets setup and hold at every corner at 0.980 ns (+28.4 ps,
-+3.9 ps) and passes equivalence, the DRC deck, GDS trace, rule
-check, power, static drop and slew; port skew (58.8 ps), clock pin slew at
-TT (88.0 ps) and the gate-level bench run `testmode` stay open, each listed
-in `signoff/pending` (`runs/lane_19_signoff.txt`). Its 1.06 GHz revision is
-a timing ECO on that database (`make lane-1g06`, 145 instances or 0.30%
-changed) and ends its own sign-off `SIGNOFF OPEN` with 27 groups passing,
-among them setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with
-the base revision, and the same three items open
-(`runs/lane_19_1g06_signoff.txt`). The top was built on the changed RTL
-against the final lane's views (run `top_19`): its route with clock leaves
-converged to 21 router violations in 45 minutes, the two-pass ECO left
-15, all at seven lane input pins, and its whole sign-off ends
-`SIGNOFF FAIL` with 20 groups passing. Setup is met at
+`lane_19`): routed without a router violation in 10 passes, repaired on its
+extracted wires by the two-pass ECO stage, streamed to GDS and signed off to
+`SIGNOFF OPEN` with 25 groups passing. Its whole sign-off run meets setup
+and hold at every corner at 0.980 ns (+28.4 ps, +3.9 ps) and passes
+equivalence, the DRC deck, GDS trace, rule check, power, static drop and
+slew; port skew (58.8 ps), clock pin slew at TT (88.0 ps) and the gate-level
+bench run `testmode` stay open, each listed in `signoff/pending`
+(`runs/lane_19_signoff.txt`). Run `lane_20` rebuilt it on another machine
+from an empty build folder, signed off with the command of `make
+lane-checks`: its figures are run `lane_19`'s and its record check passes
+against them (`runs/lane_20_signoff.txt`). Its 1.06 GHz revision is a timing
+ECO on that database (`make lane-1g06`, 145 instances or 0.30% changed) and
+ends its own sign-off `SIGNOFF OPEN` with 27 groups passing, among them
+setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with the base
+revision, and the same three items open (`runs/lane_19_1g06_signoff.txt`).
+The top was built on the changed RTL against the final lane's views (run
+`top_19`): its route with clock leaves converged to 21 router violations in
+45 minutes, the two-pass ECO left 15, all at seven lane input pins, and its
+whole sign-off ends `SIGNOFF FAIL` with 20 groups passing. Setup is met at
 every corner in functional mode (+1.9 ps at SS) and the DRC deck finds no
 marker; one hold endpoint into lane 7 (-28.1 ps at FF), `scan_en` into the
-lanes in shift mode (-78.6 ps), port skew (160.9 ps), clock pin slew
-(103.8 ps at TT), static drop (3.60%), the router's markers and one
-unbuffered scan output stay open (`runs/top_19_signoff.rst`). The top's
-1.06 GHz revision is not built. Bench figures come from commit `73fd7c6` and later;
-flow figures name their run in `runs/`, whose table gives the commit of
-each.
+lanes in shift mode (-78.6 ps), port skew (160.9 ps), clock pin slew (103.8
+ps at TT), static drop (3.60%), the router's markers and one unbuffered scan
+output stay open (`runs/top_19_signoff.rst`). Run `top_20` rebuilt the top
+on run `lane_20`'s views with the same flow: its placement is run
+`top_19`'s, but its tree stage, run twice here from one placement, wrote two
+different databases, since the scan restitch removed idle link buffers in an
+order that follows memory addresses; its route was stopped in its second
+pass (`runs/top_20_rebuild.rst`). The restitch now removes them by name
+until none is left (commit `d43ae2e`); neither level has been built on it,
+so the figures here come from runs `lane_19` and `top_19`. A clean-checkout
+`make signoff` of commit `392f25f` on two other machines failed on seven
+items that runs `lane_20` and `top_19` passed; they are listed under Open
+with their figures. The top's 1.06 GHz revision is not built. Bench figures
+come from commit `73fd7c6` and later; flow figures name their run in
+`runs/`, whose table gives the commit of each.
 
 ## Targets and results
 
@@ -160,8 +171,35 @@ run record behind each:
   `dcc_top:routing:rules/Short/M6`), so that another failure of the same
   check reads as a failure.
 
-Open, each listed with its figure in `signoff/pending`:
+Open, each listed with its figure in `signoff/pending` but the first, whose
+items passed in runs `lane_20` and `top_19`:
 
+- The clean-checkout `make signoff` of commit `392f25f` on two other
+  machines failed on items that passed in runs `lane_20` and `top_19`, none
+  of them in `signoff/pending`: at the lane, slew 322.4 ps at SS (320 ps
+  allowed) on `u_unpack/_14949_/A` in both modes; at the top, functional
+  setup -31.9 ps at SS from `rd_valid` to `u_ingress.port_first` (2
+  endpoints), hold -16.0 ps at SS in both modes from
+  `u_ingress.lane_take[4]` to `lanes[4].u_lane/in_take`, 3 M2 spacing
+  markers where `east_data[312]` and `east_data[408]` meet lanes 7 and 4 on
+  their west edges, and the record check's setup slack, -328.4 ps against
+  the -78.6 ps recorded from run `top_19`. That build laid out another lane
+  than runs `lane_19` and `lane_20`, where the same pin reads 194.4 ps. The
+  tree stage of both levels removed the scan chains' idle link buffers in an
+  order that follows memory addresses, and the top's tree stage run twice on
+  this machine from one placement parted there (`runs/top_20_rebuild.rst`);
+  that the reported build parted so was not shown, since its logs were not
+  read. The restitch is mended (commit `d43ae2e`) and neither level has been
+  rebuilt on it, so whether these items pass on the next whole build is
+  open. The items cannot stand in `signoff/pending`, since the sign-off
+  command fails a row under which nothing fails (`nothing fails under the
+  pending row ...: remove the row`, tried with a lane slew row on run
+  `lane_20`). They show how thin three margins are: run `lane_20`'s worst
+  slew at SS is 319.9 ps, with 18 pins within 10 ps of the limit, since the
+  ECO stage repairs slew up to the limit on its own extraction, which is not
+  sign-off's; the top's functional setup at SS was met by 1.9 ps in run
+  `top_19`; and the hold from `lane_take[4]` into the lanes is among the
+  paths that flat timing fails at SS (below).
 - Lane clocks: port skew 58.8 ps on 104 of 782 port registers (49 ps
   allowed) and clock pin slew 88.0 ps at TT on 73 pins (60 ps allowed), the
   worst `u_decode/staging[224]` (run `lane_19`; the same in its 1.06 GHz
@@ -270,7 +308,7 @@ mutants), so it cannot run beside the top's detailed route, which takes
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final` | the top's flow |
 | `make top-no-eco` | the routed top as the final stage's input with the ECO left out (the platform's fill step copies the database) |
 | `make handoff` | both revisions of both levels in `build/handoff/`, from the last whole build and sign-off runs: GDS, final netlist, SPEF for each corner, the ECO scripts with the settings they read (`eco/`) and standalone constraints for each mode and corner; the base revisions also get LEF and Liberty at SS, TT and FF (the top's written by `flow/dcc_top/views.tcl`, one corner a session). `REVISIONS` lists what is in and says when the top's 1.06 GHz revision is not built; `SHA256SUMS` holds the checksums |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the project's checks (hours); every check runs and keeps its exit status in `build/signoff-runs/checks/`, and the target fails at the end naming each failed check |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the project's checks (hours; on 8 threads, the top's detailed route and ECO on 14, which take 28 to 34 GB); every check runs and keeps its exit status in `build/signoff-runs/checks/`, and the target fails at the end naming each failed check |
 | `make lane-signoff`, `make lane-1g06-signoff`, `make top-signoff`, `make flat-timing` | one level's or revision's checks, run the same way; the 1.06 GHz revision's include the ECO change counts (`scripts/eco_changes.py`) |
 | `make period-slack` | setup slack of both routed levels at 0.943 ns on sign-off's SS wires (`scripts/period_slack.tcl`) |
 | `python3 scripts/clock_report.py` | insertion delay, skew and SLVT share of one level |

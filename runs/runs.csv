@@ -153,3 +153,4 @@ top_20,89ae6b3,dcc_top,cts,-86.2,-856.7,-14.7,,,,,as top_19 (900 hold buffers; r
 top_20,89ae6b3,dcc_top,grt,,,,0,,,,1476164 um (top_19 1476228 um); run again on the same tree database: the same 5_1_grt.odb byte for byte
 top_20,89ae6b3,dcc_top,route,,,,,,,,first pass 14237 violations on 14 threads (top_19 14943); stopped in the second pass since the layout had parted from top_19's at the tree stage
 top_20f,d43ae2e,dcc_top,cts,-86.2,-856.7,-14.7,,,,,tree stage with the scan restitch mended run twice from top_20's placement in two build folders on 6 threads each: the same 4_cts.odb byte for byte; 30 idle link buffers removed on chain 33
+lane_20f,d43ae2e,dcc_lane,cts,-0.1,-0.1,5.0,,,,,tree stage with the scan restitch mended run twice from lane_20's placement in two build folders on 8 threads each: the same 4_cts.odb byte for byte but not lane_20's; 13 idle link buffers removed on chain 1 against 12; 1527 hold buffers as lane_20

@@ -75,8 +75,13 @@ tree stage run twice on that commit, from the same ``3_place.odb`` in two
 build folders side by side (6 threads each), wrote the same ``4_cts.odb``
 byte for byte; chain 33 now has 30 idle link buffers removed, and the
 figures at the end of the stage are those above (-86.2 ps, hold -14.7 ps,
-900 hold buffers, median 816.3 ps). Neither level has been built further
-on it.
+900 hold buffers, median 816.3 ps). The lane's tree stage, run twice the
+same way from run ``lane_20``'s ``3_place.odb`` (placed again in each folder,
+the same file byte for byte), also wrote one ``4_cts.odb`` twice, but not run
+``lane_20``'s: chain 1 now has 13 idle link buffers removed against 12, so
+run ``lane_20`` kept one idle buffer that the address order left. Its figures at the end of the stage are run
+``lane_20``'s (-0.1 ps, hold +5.0 ps, 1,527 hold buffers). Neither level has
+been built further on it.
 
 Other candidates tried: the lane's floorplan script writes the same file
 under each of this machine's three Pythons (``python3`` 3.11,

@@ -187,19 +187,21 @@ items passed in runs `lane_20` and `top_19`:
   than runs `lane_19` and `lane_20`, where the same pin reads 194.4 ps. The
   tree stage of both levels removed the scan chains' idle link buffers in an
   order that follows memory addresses, and the top's tree stage run twice on
-  this machine from one placement parted there (`runs/top_20_rebuild.rst`);
-  that the reported build parted so was not shown, since its logs were not
-  read. The restitch is mended (commit `d43ae2e`) and neither level has been
-  rebuilt on it, so whether these items pass on the next whole build is
-  open. The items cannot stand in `signoff/pending`, since the sign-off
-  command fails a row under which nothing fails (`nothing fails under the
-  pending row ...: remove the row`, tried with a lane slew row on run
-  `lane_20`). They show how thin three margins are: run `lane_20`'s worst
-  slew at SS is 319.9 ps, with 18 pins within 10 ps of the limit, since the
-  ECO stage repairs slew up to the limit on its own extraction, which is not
-  sign-off's; the top's functional setup at SS was met by 1.9 ps in run
-  `top_19`; and the hold from `lane_take[4]` into the lanes is among the
-  paths that flat timing fails at SS (below).
+  this machine from one placement parted there. With the restitch mended
+  (commit `d43ae2e`), each level's tree stage wrote the same database twice,
+  and the lane's removes one idle buffer more than run `lane_20`'s did
+  (`runs/top_20_rebuild.rst`). That the reported build parted so was not
+  shown, since its logs were not read; neither level has been built past the
+  tree stage on the mended restitch, so whether these items pass on the next
+  whole build is open. The items cannot stand in `signoff/pending`, since
+  the sign-off command fails a row under which nothing fails (`nothing fails
+  under the pending row ...: remove the row`, tried with a lane slew row on
+  run `lane_20`). They show how thin three margins are: run `lane_20`'s
+  worst slew at SS is 319.9 ps, with 18 pins within 10 ps of the limit,
+  since the ECO stage repairs slew up to the limit on its own extraction,
+  which is not sign-off's; the top's functional setup at SS was met by 1.9
+  ps in run `top_19`; and the hold from `lane_take[4]` into the lanes is
+  among the paths that flat timing fails at SS (below).
 - Lane clocks: port skew 58.8 ps on 104 of 782 port registers (49 ps
   allowed) and clock pin slew 88.0 ps at TT on 73 pins (60 ps allowed), the
   worst `u_decode/staging[224]` (run `lane_19`; the same in its 1.06 GHz

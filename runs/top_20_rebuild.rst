@@ -64,24 +64,25 @@ own, found where it parts:
 
 The cause is ``scan_remove_idle`` in ``flow/common/scan_restitch.tcl``: it
 went over the buffers in the order of ``lsort -unique`` on their database
-handles, which sorts by memory address, and a buffer that fed a removed
-one was removed only when it came later in that order. The lane's tree
-stage calls the same procedure (four chains; 10, 12, 6 and 2 buffers
-removed in run ``lane_20``), so the lane can part the same way, though runs
-``lane_18``, ``lane_19`` and ``lane_20`` gave equal figures. That the reported build parted
-so was not shown, since its logs were not read. Commit ``d43ae2e`` takes the
-buffers by name and goes over them again until a pass removes none. The
-tree stage run twice on that commit, from the same ``3_place.odb`` in two
-build folders side by side (6 threads each), wrote the same ``4_cts.odb``
-byte for byte; chain 33 now has 30 idle link buffers removed, and the
-figures at the end of the stage are those above (-86.2 ps, hold -14.7 ps,
-900 hold buffers, median 816.3 ps). The lane's tree stage, run twice the
-same way from run ``lane_20``'s ``3_place.odb`` (placed again in each folder,
-the same file byte for byte), also wrote one ``4_cts.odb`` twice, but not run
-``lane_20``'s: chain 1 now has 13 idle link buffers removed against 12, so
-run ``lane_20`` kept one idle buffer that the address order left. Its figures at the end of the stage are run
-``lane_20``'s (-0.1 ps, hold +5.0 ps, 1,527 hold buffers). Neither level has
-been built further on it.
+handles, which sorts by memory address, and a buffer that fed a removed one
+was removed only when it came later in that order. The lane's tree stage
+calls the same procedure (four chains; 10, 12, 6 and 2 buffers removed in
+run ``lane_20``), so the lane can part the same way, though runs
+``lane_18``, ``lane_19`` and ``lane_20`` gave equal figures. That the
+reported build parted so was not shown, since its logs were not read. Commit
+``d43ae2e`` takes the buffers by name and goes over them again until a pass
+removes none. The tree stage run twice on that commit, from the same
+``3_place.odb`` in two build folders side by side (6 threads each), wrote
+the same ``4_cts.odb`` byte for byte; chain 33 now has 30 idle link buffers
+removed, and the figures at the end of the stage are those above (-86.2 ps,
+hold -14.7 ps, 900 hold buffers, median 816.3 ps). The lane's tree stage,
+run twice the same way from run ``lane_20``'s ``3_place.odb`` (placed again
+in each folder, the same file byte for byte), also wrote one ``4_cts.odb``
+twice, but not run ``lane_20``'s: chain 1 now has 13 idle link buffers
+removed against 12, so run ``lane_20`` kept one idle buffer that the address
+order left. Its figures at the end of the stage are run ``lane_20``'s (-0.1
+ps, hold +5.0 ps, 1,527 hold buffers). Neither level has been built further
+on it.
 
 Other candidates tried: the lane's floorplan script writes the same file
 under each of this machine's three Pythons (``python3`` 3.11,

@@ -161,10 +161,9 @@ proc scan_chain_flops { block in_port out_port } {
 
 # Remove link buffers that drive nothing once the chain is joined again
 # Removing a buffer can leave the buffer that drove it idle, so the buffers
-# are taken by name and gone over again until a pass removes none: the
-# result is then every buffer whose output reaches no other pin, whatever
-# the order. (A list of database handles sorts by their addresses, which
-# differ from run to run.)
+# are gone over again until a pass removes none: the result is every buffer
+# whose output reaches no other pin. Names set the order, not database
+# handles, which sort by address, and addresses differ from run to run.
 proc scan_remove_idle { buffers } {
   set by_name [dict create]
   foreach inst $buffers {

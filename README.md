@@ -28,34 +28,35 @@ equivalence, the DRC deck, GDS trace, rule check, power, static drop and
 slew; port skew (58.8 ps), clock pin slew at TT (88.0 ps) and the gate-level
 bench run `testmode` stay open, each listed in `signoff/pending`
 (`runs/lane_19_signoff.txt`). Run `lane_20` rebuilt it on another machine
-from an empty build folder, signed off with the command of `make
-lane-checks`: its figures are run `lane_19`'s and its record check passes
-against them (`runs/lane_20_signoff.txt`). Its 1.06 GHz revision is a timing
-ECO on that database (`make lane-1g06`, 145 instances or 0.30% changed) and
-ends its own sign-off `SIGNOFF OPEN` with 27 groups passing, among them
-setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with the base
-revision, and the same three items open (`runs/lane_19_1g06_signoff.txt`).
-The top was built on the changed RTL against the final lane's views (run
-`top_19`): its route with clock leaves converged to 21 router violations in
-45 minutes, the two-pass ECO left 15, all at seven lane input pins, and its
-whole sign-off ends `SIGNOFF FAIL` with 20 groups passing. Setup is met at
-every corner in functional mode (+1.9 ps at SS) and the DRC deck finds no
-marker; one hold endpoint into lane 7 (-28.1 ps at FF), `scan_en` into the
-lanes in shift mode (-78.6 ps), port skew (160.9 ps), clock pin slew (103.8
-ps at TT), static drop (3.60%), the router's markers and one unbuffered scan
-output stay open (`runs/top_19_signoff.rst`). Run `top_20` rebuilt the top
-on run `lane_20`'s views with the same flow: its placement is run
-`top_19`'s, but its tree stage, run twice here from one placement, wrote two
-different databases, since the scan restitch removed idle link buffers in an
-order that follows memory addresses; its route was stopped in its second
-pass (`runs/top_20_rebuild.rst`). The restitch now removes them by name
-until none is left (commit `d43ae2e`); neither level has been built on it,
-so the figures here come from runs `lane_19` and `top_19`. A clean-checkout
-`make signoff` of commit `392f25f` on two other machines failed on seven
-items that runs `lane_20` and `top_19` passed; they are listed under Open
-with their figures. The top's 1.06 GHz revision is not built. Bench figures
-come from commit `73fd7c6` and later; flow figures name their run in
-`runs/`, whose table gives the commit of each.
+from an empty build folder, signed off with the command of
+`make lane-checks`: its figures are run `lane_19`'s and its record check
+passes against them (`runs/lane_20_signoff.txt`). Its 1.06 GHz revision is a
+timing ECO on that database (`make lane-1g06`, 145 instances or 0.30%
+changed) and ends its own sign-off `SIGNOFF OPEN` with 27 groups passing,
+among them setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with
+the base revision, and the same three items open
+(`runs/lane_19_1g06_signoff.txt`). The top was built on the changed RTL
+against the final lane's views (run `top_19`): its route with clock leaves
+converged to 21 router violations in 45 minutes, the two-pass ECO left 15,
+all at seven lane input pins, and its whole sign-off ends `SIGNOFF FAIL`
+with 20 groups passing. Setup is met at every corner in functional mode
+(+1.9 ps at SS) and the DRC deck finds no marker; one hold endpoint into
+lane 7 (-28.1 ps at FF), `scan_en` into the lanes in shift mode (-78.6 ps),
+port skew (160.9 ps), clock pin slew (103.8 ps at TT), static drop (3.60%),
+the router's markers and one unbuffered scan output stay open
+(`runs/top_19_signoff.rst`). Run `top_20` rebuilt the top on run `lane_20`'s
+views with the same flow: its placement is run `top_19`'s, but its tree
+stage, run twice here from one placement, wrote two different databases,
+since the scan restitch removed idle link buffers in an order that follows
+memory addresses; its route was stopped in its second pass
+(`runs/top_20_rebuild.rst`). The restitch now removes them by name until
+none is left (commit `d43ae2e`); neither level has been built past the tree
+stage on it, so the figures here come from runs `lane_19` and `top_19`. A
+clean-checkout `make signoff` of commit `392f25f` on two other machines
+failed on seven items that runs `lane_20` and `top_19` passed; they are
+listed under Open with their figures. The top's 1.06 GHz revision is not
+built. Bench figures come from commit `73fd7c6` and later; flow figures name
+their run in `runs/`, whose table gives the commit of each.
 
 ## Targets and results
 

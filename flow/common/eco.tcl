@@ -30,6 +30,15 @@ if { [info exists ::env(ECO_PERIOD_PS)] && $::env(ECO_PERIOD_PS) != "" } {
 }
 set_propagated_clock [all_clocks]
 
+# Slew target of the repair
+# Slew and load repair, and the buffer chains below, work to
+# ECO_SLEW_TARGET_PS, under the cells' 320 ps limit: the nets that the ECO
+# changes are estimated from placement while it repairs and routed after it,
+# so the sign-off extraction reads their slew on wires that the ECO did not
+# see. The target is a repair setting of this session only; the sign-off
+# limit is the library's and the constraints'.
+set_max_transition $::env(ECO_SLEW_TARGET_PS) [current_design]
+
 # Global route settings
 # Incremental global route gives the detailed router its guides for the nets
 # that the ECO changes, with the flow's own layers and reserves. A full
@@ -251,7 +260,7 @@ if { $::env(ECO_DESIGN) } {
   report_worst_slack -min -digits 1
 }
 
-# Chain buffers along the nets that repair leaves over the slew limit
+# Chain buffers along the nets that repair leaves over the slew target
 # The resizer buffers a net on its Steiner estimate, which for a net spread
 # over a few hundred microns reads far less wire than the router laid: run
 # lane_15 signed off with 0.484 ns of slew on 32 clock gate test enables that
@@ -357,13 +366,13 @@ proc eco_chain_net { net group_size buffer_cell } {
 
 if { $::env(ECO_DESIGN) } {
   set slow_nets [eco_slew_nets]
-  puts "ECO: [dict size $slow_nets] nets over the slew limit after repair"
+  puts "ECO: [dict size $slow_nets] nets over the slew target after repair"
   set chained 0
   dict for {name net} $slow_nets {
     incr chained [eco_chain_net $net $::env(ECO_SLEW_GROUP) $::env(ECO_SLEW_BUFFER)]
   }
   puts "ECO: $chained buffers chained on [dict size $slow_nets] nets"
-  puts "ECO: [dict size [eco_slew_nets]] nets over the slew limit after chaining"
+  puts "ECO: [dict size [eco_slew_nets]] nets over the slew target after chaining"
 }
 if { $::env(ECO_HOLD) } {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]

@@ -115,6 +115,9 @@ export ECO_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route.tcl
 # slew is over 80 ps, about twice that of a well-driven net here, are upsized.
 export ECO_SLVT_LIMIT = 20
 export ECO_UPSIZE_SLEW = 80
+# Slew and load repair work to 304 ps, 5% under the cells' 320 ps limit, for
+# the wire that the route after repair lays on the nets the ECO changes.
+export ECO_SLEW_TARGET_PS = 304
 # Nets still over the slew limit after repair get a chain of buffers, one
 # for every 8 loads.
 export ECO_SLEW_GROUP = 8

@@ -154,3 +154,8 @@ top_20,89ae6b3,dcc_top,grt,,,,0,,,,1476164 um (top_19 1476228 um); run again on 
 top_20,89ae6b3,dcc_top,route,,,,,,,,first pass 14237 violations on 14 threads (top_19 14943); stopped in the second pass since the layout had parted from top_19's at the tree stage
 top_20f,d43ae2e,dcc_top,cts,-86.2,-856.7,-14.7,,,,,tree stage with the scan restitch mended run twice from top_20's placement in two build folders on 6 threads each: the same 4_cts.odb byte for byte; 30 idle link buffers removed on chain 33
 lane_20f,d43ae2e,dcc_lane,cts,-0.1,-0.1,5.0,,,,,tree stage with the scan restitch mended run twice from lane_20's placement in two build folders on 8 threads each: the same 4_cts.odb byte for byte but not lane_20's; 13 idle link buffers removed on chain 1 against 12; 1527 hold buffers as lane_20
+lane_21,a5277a7,dcc_lane,cts,-0.1,-0.1,5.0,,,,,placement of lane_20 (its stage inputs unchanged); scan restitch by name removed 10 13 6 and 2 idle link buffers; 1527 hold buffers
+lane_21,a5277a7,dcc_lane,grt,-127.8,-6074.7,-8.0,0,,7445,47550,606867 um; utilization 54.2%
+lane_21,a5277a7,dcc_lane,route,,,,0,0,,,9 passes in 55 min 49 s on 8 threads (23528 4583 3979 289 24 24 2 2 0); 0 antenna violations
+lane_21,a5277a7,dcc_lane,eco,0.9,0.0,5.2,,0,,,own extraction at 940 ps: -222.6 ps before; 2025 threshold swaps and 1 upsized cell; slew target 304 ps: 30 buffers chained on 23 nets in the first pass and 5 on 5 in the second; first pass routed on its first try
+lane_21,a5277a7,dcc_lane,final,40.9,,5.2,,0,7377,,signoff run with --record -j 6: SIGNOFF OPEN with 25 pass (record written not judged); worst slew at SS 303.95 ps with none over 304 ps; open: port skew 57.9 ps and clock slew 80.8 ps at TT on 45 pins and gate-level run testmode; utilization 54.3%; 943 ps on sign-off's SS wires +3.9 ps

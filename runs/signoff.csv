@@ -1,17 +1,17 @@
 name,figure,value
 dcc_lane,bench_tile_cycles,4
-dcc_lane,cell_area_um2,7379.42
+dcc_lane,cell_area_um2,7377.03
 dcc_lane,core_area_um2,17868.5
 dcc_lane,die_area_um2,18225.1
 dcc_lane,excepted_endpoints,0
 dcc_lane,exceptions,3
-dcc_lane,hold_slack_ns,0.00395
+dcc_lane,hold_slack_ns,0.005153
 dcc_lane,period_ns,0.98
-dcc_lane,power_mw,49.0981
-dcc_lane,setup_slack_ns,0.028394
+dcc_lane,power_mw,49.0984
+dcc_lane,setup_slack_ns,0.040861
 dcc_lane,synth_cells,42289
 dcc_lane,timed_endpoints,41444
-dcc_lane,wire_length_um,513006
+dcc_lane,wire_length_um,512723
 dcc_lane_1g06,bench_tile_cycles,4
 dcc_lane_1g06,cell_area_um2,7379.84
 dcc_lane_1g06,core_area_um2,17868.5

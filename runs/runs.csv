@@ -159,3 +159,9 @@ lane_21,a5277a7,dcc_lane,grt,-127.8,-6074.7,-8.0,0,,7445,47550,606867 um; utiliz
 lane_21,a5277a7,dcc_lane,route,,,,0,0,,,9 passes in 55 min 49 s on 8 threads (23528 4583 3979 289 24 24 2 2 0); 0 antenna violations
 lane_21,a5277a7,dcc_lane,eco,0.9,0.0,5.2,,0,,,own extraction at 940 ps: -222.6 ps before; 2025 threshold swaps and 1 upsized cell; slew target 304 ps: 30 buffers chained on 23 nets in the first pass and 5 on 5 in the second; first pass routed on its first try
 lane_21,a5277a7,dcc_lane,final,40.9,,5.2,,0,7377,,signoff run with --record -j 6: SIGNOFF OPEN with 25 pass (record written not judged); worst slew at SS 303.95 ps with none over 304 ps; open: port skew 57.9 ps and clock slew 80.8 ps at TT on 45 pins and gate-level run testmode; utilization 54.3%; 943 ps on sign-off's SS wires +3.9 ps
+top_21,a5277a7,dcc_top,place,0.3,0.0,,,,,,top built from synthesis on lane_21's final views (flow of top_19 with the mended restitch and the ECO's 304 ps slew target); place stages 27 min on 8 threads
+top_21,a5277a7,dcc_top,cts,-93.3,-1185.1,-44.2,,,,,13 min 9 s on 8 threads; 1018 gate copies and 144 leaf buffers; 14 chain stages; 21 pads; lanes -7.7 to +8.3 ps from the register median (831.8 ps); 2706 hold buffers; 33 idle link buffers removed on chain 33
+top_21,a5277a7,dcc_top,grt,-28.9,-468.4,-51.2,0,,,,no overflow; 1476412 um; probe on the global route estimate: worst setup u_packer.wr_data[249]; worst hold lanes[6].u_lane/scan_in[3]; u_ingress.port_first +19.7 ps at 940 ps
+top_21,a5277a7,dcc_top,route,,,,,22,,,six passes on 14 threads in 50 min 13 s (15731 1709 985 76 22 22); every one at a lane pin on a lane's west edge or beside it; 0 antenna violations; peak 28.6 GB
+top_21,a5277a7,dcc_top,eco,-64.8,-2571.2,-34.3,,16,,,two passes on its own extraction at 940 ps: -60.6 ps and hold -109.4 ps before; 554 then 88 threshold swaps; 55 buffers chained on 10 slew nets; 40 hold buffers; first pass -43.7 ps after its route and the second -64.8 ps; hold left at u_ingress.port_data[454] (RSZ-0064); both passes routed on their first try
+top_21,a5277a7,dcc_top,signoff,-24.8,,-32.1,,16,10354,,whole sign-off with --record -j 14 at 0.980 ns SIGNOFF FAIL with 21 groups passing: setup -24.8 ps at SS in func (29 endpoints in u_packer); hold into lanes[7].u_lane/in_take -2.8 SS -23.2 TT -32.1 ps FF; shift setup -95.6 ps; port skew 165.9 ps; clock slew 89.0 ps at TT; 16 router markers and 3 GDS shorts at lane pins; DRC deck passes; channel check fails on _35720_; 943 ps on sign-off SS wires -64.6 ps

@@ -26,16 +26,16 @@ dcc_lane_1g06,synth_cells,42289
 dcc_lane_1g06,timed_endpoints,41444
 dcc_lane_1g06,wire_length_um,513018
 dcc_top,bench_tile_cycles,4
-dcc_top,cell_area_um2,10320.6
+dcc_top,cell_area_um2,10354
 dcc_top,core_area_um2,242471
 dcc_top,die_area_um2,247009
 dcc_top,excepted_endpoints,2122
 dcc_top,exceptions,11
-dcc_top,hold_slack_ns,-0.028079
+dcc_top,hold_slack_ns,-0.03214
 dcc_top,max_delays_ns,15.98
 dcc_top,period_ns,0.98
-dcc_top,power_mw,423.986
-dcc_top,setup_slack_ns,-0.078589
+dcc_top,power_mw,424.05
+dcc_top,setup_slack_ns,-0.095602
 dcc_top,synth_cells,33011
-dcc_top,timed_endpoints,82605
-dcc_top,wire_length_um,1.35986e+06
+dcc_top,timed_endpoints,82549
+dcc_top,wire_length_um,1.35895e+06

@@ -7,54 +7,50 @@ under another block size (64 or 128 bytes), MSAA sample count (1, 2, 4, 8) or
 top level, `dcc_top`, holds eight hardened lanes, `dcc_lane`, each with six
 SRAMs, and takes one 256-byte tile every 4 cycles at 1.02 GHz.
 
-![Top after detailed route and ECO](runs/top_19_routed.png)
+![Top after detailed route and ECO](runs/top_21_routed.png)
 
-The picture is the final top of run `top_19`, drawn by
+The picture is the final top of run `top_21`, drawn by
 `scripts/layout_picture.tcl`: the eight lanes in two columns of four, the
 read port and the broadcast spine in the west strip, the east column's
 broadcast stage in the central strip, the collect block, packer and write
 port in the east strip, and the top's M7 supply straps over everything. The
-final lane of run `lane_19` is in `runs/lane_19_routed.png`.
+final lane of run `lane_21`, whose views the top was built on, is in
+`runs/lane_21_routed.png`.
 
 **Status: not signed off.** The specification, the RTL at full size, its
 testbench and the constraints are in place. The RTL was frozen at commit
 `075be6c` and changed once since, in the top's configuration crossing, for a
-failing bench run (below). The lane was built from the checkout (run
-`lane_19`): routed without a router violation in 10 passes, repaired on its
-extracted wires by the two-pass ECO stage, streamed to GDS and signed off to
-`SIGNOFF OPEN` with 25 groups passing. Its whole sign-off run meets setup
-and hold at every corner at 0.980 ns (+28.4 ps, +3.9 ps) and passes
-equivalence, the DRC deck, GDS trace, rule check, power, static drop and
-slew; port skew (58.8 ps), clock pin slew at TT (88.0 ps) and the gate-level
-bench run `testmode` stay open, each listed in `signoff/pending`
-(`runs/lane_19_signoff.txt`). Run `lane_20` rebuilt it on another machine
-from an empty build folder, signed off with the command of
-`make lane-checks`: its figures are run `lane_19`'s and its record check
-passes against them (`runs/lane_20_signoff.txt`). Its 1.06 GHz revision is a
-timing ECO on that database (`make lane-1g06`, 145 instances or 0.30%
-changed) and ends its own sign-off `SIGNOFF OPEN` with 27 groups passing,
-among them setup at 0.943 ns (+10.1 ps) and the `[frozen]` comparison with
-the base revision, and the same three items open
-(`runs/lane_19_1g06_signoff.txt`). The top was built on the changed RTL
-against the final lane's views (run `top_19`): its route with clock leaves
-converged to 21 router violations in 45 minutes, the two-pass ECO left 15,
-all at seven lane input pins, and its whole sign-off ends `SIGNOFF FAIL`
-with 20 groups passing. Setup is met at every corner in functional mode
-(+1.9 ps at SS) and the DRC deck finds no marker; one hold endpoint into
-lane 7 (-28.1 ps at FF), `scan_en` into the lanes in shift mode (-78.6 ps),
-port skew (160.9 ps), clock pin slew (103.8 ps at TT), static drop (3.60%),
-the router's markers and one unbuffered scan output stay open
-(`runs/top_19_signoff.rst`). Run `top_20` rebuilt the top on run `lane_20`'s
-views with the same flow: its placement is run `top_19`'s, but its tree
-stage, run twice here from one placement, wrote two different databases,
-since the scan restitch removed idle link buffers in an order that follows
-memory addresses; its route was stopped in its second pass
-(`runs/top_20_rebuild.rst`). The restitch now removes them by name until
-none is left (commit `d43ae2e`); neither level has been built past the tree
-stage on it, so the figures here come from runs `lane_19` and `top_19`. A
-clean-checkout `make signoff` of commit `392f25f` on two other machines
-failed on seven items that runs `lane_20` and `top_19` passed; they are
-listed under Open with their figures. The top's 1.06 GHz revision is not
+failing bench run (below). The lane was built again on commit `a5277a7`
+(run `lane_21`), with the scan restitch that removes idle link buffers by
+name and the ECO stage's slew target of 304 ps: routed without a router
+violation in 9 passes, repaired on its extracted wires by the two-pass ECO
+stage, streamed to GDS and signed off to `SIGNOFF OPEN` with 25 groups
+passing. Its whole sign-off run meets setup and hold at every corner at
+0.980 ns (+40.9 ps, +5.2 ps) and passes equivalence, the DRC deck, GDS
+trace, rule check, power, static drop and slew (worst 303.95 ps at SS,
+320 ps allowed); port skew (57.9 ps), clock pin slew at TT (80.8 ps) and
+the gate-level bench run `testmode` stay open, each listed in
+`signoff/pending` (`runs/lane_21_signoff.txt`). The lane's 1.06 GHz
+revision is a timing ECO on run `lane_19`'s lane (`make lane-1g06`, 145
+instances or 0.30% changed) and ends its own sign-off `SIGNOFF OPEN` with
+27 groups passing, among them setup at 0.943 ns (+10.1 ps) and the
+`[frozen]` comparison with that base revision, and the same three items
+open (`runs/lane_19_1g06_signoff.txt`); it has not been built on run
+`lane_21`. The top was built again on run `lane_21`'s views with the same
+flow (run `top_21`): its route converged to 22 router violations in 50
+minutes, the two-pass ECO left 16, all at lane pins on the lanes' edges,
+and its whole sign-off ends `SIGNOFF FAIL` (`runs/top_21_rebuild.rst`).
+Functional setup misses at SS by 24.8 ps on 29 endpoints in the packer,
+and hold misses into `lanes[7].u_lane/in_take` at SS, TT and FF (-2.8,
+-23.2, -32.1 ps); `scan_en` into the lanes in shift mode (-95.6 ps), port
+skew (165.9 ps), clock pin slew (89.0 ps at TT), static drop (3.60%), the
+router's markers, three shorts in the GDS trace and one unbuffered scan
+output stay open, each listed in `signoff/pending`. Run `top_19`, on run
+`lane_19`'s views and the earlier restitch, had met functional setup by
+1.9 ps and hold at SS. A clean-checkout `make signoff` of
+commit `392f25f` on two other machines failed on seven items that runs
+`lane_20` and `top_19` passed; they are listed under Open with what runs
+`lane_21` and `top_21` show of them. The top's 1.06 GHz revision is not
 built. Bench figures come from commit `73fd7c6` and later; flow figures name
 their run in `runs/`, whose table gives the commit of each.
 
@@ -67,16 +63,16 @@ their run in `runs/`, whose table gives the commit of each.
 | Lanes, SRAMs | 8 lanes, 48 SRAMs | 8, 48 | RTL |
 | Size | about 193,000 cells | 371,000 synthesized: lane 42,295 (x 8), top 33,017 | runs `lane_02`, `top_13` |
 | Outline | lane 230 x 62 um, top 640 x 320 um planned | lane 261.6 x 69.7 um, top 703.7 x 351.0 um, derived from the netlist | `doc/spec.rst`, review rows P1 and P2 |
-| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane (run `lane_19`): +3.9 ps placed at 0.940 ns, -0.1 ps after the tree, -109.4 ps on the global route estimate, -170.3 ps on the routed lane's extraction, -11.6 ps and +3.6 ps hold after the ECO stage at 0.940 ns (2,120 threshold swaps, 33 buffers chained on 26 nets); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+28.4 ps setup, +3.9 ps hold); top (run `top_19`, clock leaves): -31.4 ps placed at 0.940 ns, -86.2 ps and -14.7 ps hold after the tree, -40.7 ps and -36.2 ps hold on the global route estimate, -69.0 ps and -55.8 ps hold on the routed top's extraction, -38.4 ps and -28.1 ps hold after the ECO stage at 0.940 ns (693 threshold swaps); sign-off at 0.980 ns: setup met in functional mode at SS, TT and FF (+1.9 ps at SS), hold met at SS and missed at TT and FF at one input of lane 7 (-13.9 ps, -28.1 ps), shift-mode setup -78.6 ps on `scan_en` into lane 0 at the 10 ns tester clock | runs `lane_19`, `top_19` |
-| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on the final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -18.6 ps before, +0.1 ps after 140 threshold swaps (145 instances or 0.30% changed, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.1 ps setup, +5.2 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); top: +3.4 ps at 0.943 ns on the base revision's sign-off SS wires (run `top_19`, `make period-slack`'s script, 0 endpoints under 0, 5 under 10 ps); the top's 1.06 GHz revision is not built | runs `lane_19`, `top_19`, `signoff/dcc_lane_1g06.toml` |
-| ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 6.4 ps at SS on its final database (`scripts/clock_report.py`) | run `top_19` |
-| Lane utilization | 48% | 54.4% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | run `lane_19` |
+| core_clk, base | 0.980 ns at SS, 5% OCV; placed against 0.940 ns | lane (run `lane_21`): +3.9 ps placed at 0.940 ns (run `lane_20`'s placement), -0.1 ps after the tree, -127.8 ps on the global route estimate, -222.6 ps on the routed lane's extraction, +0.9 ps and +5.2 ps hold after the ECO stage at 0.940 ns (2,025 threshold swaps, 35 buffers chained on 28 nets to the 304 ps slew target in its two passes); sign-off at 0.980 ns: setup and hold met at SS, TT and FF (+40.9 ps setup, +5.2 ps hold); top (run `top_21`, clock leaves): +0.3 ps placed at 0.940 ns, -93.3 ps and -44.2 ps hold after the tree, -28.9 ps and -51.2 ps hold on the global route estimate, -60.6 ps and -109.4 ps hold on the routed top's extraction, -64.8 ps and -34.3 ps hold after the ECO stage at 0.940 ns (642 threshold swaps); sign-off at 0.980 ns: functional setup met at TT and FF and missed at SS by 24.8 ps (29 endpoints in `u_packer`), hold missed at SS, TT and FF into lane 7's `in_take` (-2.8, -23.2, -32.1 ps), shift-mode setup -95.6 ps on `scan_en` into lane 0 at the 10 ns tester clock | runs `lane_21`, `top_21` |
+| core_clk, ECO | 0.943 ns, at most 4% of a level's instances changed | lane: 1.06 GHz revision by ECO on run `lane_19`'s final lane, timed at 0.933 ns with the port budgets at 0.943 ns: -18.6 ps before, +0.1 ps after 140 threshold swaps (145 instances or 0.30% changed, `scripts/eco_changes.py`); sign-off at 0.943 ns +10.1 ps setup, +5.2 ps hold, `[frozen]` passes (ports, logic, clock tree, pins, outline); base lane of run `lane_21`: +3.9 ps at 0.943 ns on its sign-off SS wires (`scripts/period_slack.tcl`, 0 endpoints under 0, 22 under 10 ps); top: -64.6 ps at 0.943 ns on the base revision's sign-off SS wires (run `top_21`, `make period-slack`'s script, 293 endpoints under 0); the top's 1.06 GHz revision is not built | runs `lane_19`, `lane_21`, `top_21`, `signoff/dcc_lane_1g06.toml` |
+| ctl_clk | 5 ns | the lane has none; top: 93 registers, skew 4.6 ps at SS on its final database (`scripts/clock_report.py`) | run `top_21` |
+| Lane utilization | 48% | 54.3% final (`scripts/check_floorplan.py` fails it against 48 +/- 3%) | run `lane_21` |
 | Channels | at most 12 um | 12 um in the top's floorplan | `flow/dcc_top/floorplan.py` |
-| SLVT share | at most 28% a level (24% planned) | lane 5.8% after the ECO stage, 5.9% in the 1.06 GHz revision; top 1.8% on its final database | runs `lane_19`, `top_19` |
-| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off (run `lane_19`) with every third M6 strap pair over the source SRAMs; top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net | runs `lane_19`, `top_19` sign-off |
+| SLVT share | at most 28% a level (24% planned) | lane 5.6% after the ECO stage (run `lane_21`), 5.9% in the 1.06 GHz revision (on run `lane_19`); top 1.9% on its final database (run `top_21`) | runs `lane_19`, `lane_21`, `top_21` |
+| Static IR drop | 1.5% lane, 1.5% top | lane passes in sign-off (run `lane_21`) with every third M6 strap pair over the source SRAMs; top 3.37% on VDD and 3.60% on VSS, worst inside the lanes, fed over the top's 33 M7 pin shapes of each net (runs `top_19` and `top_21`) | runs `lane_21`, `top_21` sign-off |
 | Coverage | 90% lines and branches | 100%, 100% at both levels | `make bench` (sign-off item coverage) |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 and 16, lane draw 29 and 18 | `signoff --only mutants`, `doc/verification.rst` |
-| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: the kit's DRC deck finds no marker on 512 of 2,556 windows and the GDS matches the database; 15 router violations and 5 shorts in the GDS trace, all at seven lane input pins on the lanes' west edges | runs `lane_19`, `top_19` sign-off |
+| DRC, LVS, antennas | clean | lane: the kit's DRC deck, GDS trace and sign-off's rule check pass, 0 router violations, no antenna violation; top: the kit's DRC deck finds no marker on its sampled windows and the GDS matches the database but for 3 shorts in the GDS trace; 16 router markers, all at lane pins on the lanes' edges | runs `lane_21`, `top_21` sign-off |
 
 The size is about twice the estimate. The lane holds 7,782 flip-flops (the
 decode array, the two encode banks, the unpack window and the staging), and
@@ -90,15 +86,16 @@ the reference model and its schedule check, the RTL at full size, the
 testbench (twelve runs, coverage and mutants as above), the constraints of
 both modes, the four-state reset check, the scan shift check, the clock tree
 report (`scripts/clock_report.py`), placed timing within 5% at both levels
-(lane +3.9 ps, run `lane_19`; top +1.9 ps, run `top_13`), the lane's detailed
-route (run `lane_19`: 0 router violations in 10 passes), the lane's setup and
-hold at 0.980 ns in sign-off (+28.4 ps, +3.9 ps), its static drop and slew
-(run `lane_19`), the lane's shift mode (`scan_en` and the capture cycle at
+(lane +3.9 ps, run `lane_20`; top +1.9 ps, run `top_13`), the lane's detailed
+route (run `lane_21`: 0 router violations in 9 passes), the lane's setup and
+hold at 0.980 ns in sign-off (+40.9 ps, +5.2 ps), its static drop and slew
+(run `lane_21`, slew 303.95 ps at worst), the lane's shift mode (`scan_en` and the capture cycle at
 the 10 ns tester period), and the lane's 1.06 GHz revision's setup at
-0.943 ns (+10.1 ps); at the top, setup at 0.980 ns in functional mode
-(+1.9 ps at SS, run `top_19`), the DRC deck on its sampled windows,
-equivalence, crossings, slew and load (worst 311.3 ps against 320 ps at
-FF), and the floorplan, scan shift and clock report checks. `make handoff`
+0.943 ns (+10.1 ps, on run `lane_19`'s lane); at the top (run `top_21`),
+functional setup at TT and FF, the DRC deck on its sampled windows,
+equivalence, crossings, slew and
+load (worst 303.5 ps at SS against 320 ps), and the scan shift and clock
+report checks. `make handoff`
 ran end to end on runs `lane_19` and `top_19`: the lane's two revisions
 and the top's base revision, each with six standalone constraint sets, all
 18 of which read back to the project's slack figures.
@@ -151,9 +148,13 @@ run record behind each:
 - The top's detailed route ends after its sixth pass, converged or not
   (`flow/dcc_top/config.mk`).
 - The ECO stage repairs both levels on the routed database in two passes
-  on its own extraction: threshold swaps, hold repair and buffers chained
-  along nets over the slew limit, which it estimates from the Steiner tree
-  rather than the routed wire; its detailed route tries again in a
+  on its own extraction: threshold swaps, hold repair, and slew and load
+  repair with buffers chained along nets still over its slew target, which
+  it estimates from the Steiner tree rather than the routed wire. It repairs
+  slew to 304 ps, 5% under the 320 ps limit, since the nets it changes are
+  routed after it (`ECO_SLEW_TARGET_PS`; run `lane_21` signed off with a
+  worst slew of 303.95 ps at SS, run `lane_20`, repaired to the limit, with
+  319.86 ps). Its detailed route tries again in a
   session of its own after `DRT-1231` (`flow/common/eco.mk`,
   `runs/lane_15_eco.rst`). The lane's 1.06 GHz revision is that ECO on the
   final lane in the flow variant `1g06`, with a `[frozen]` table on the
@@ -172,53 +173,69 @@ run record behind each:
   `dcc_top:routing:rules/Short/M6`), so that another failure of the same
   check reads as a failure.
 
-Open, each listed with its figure in `signoff/pending` but the first, whose
-items passed in runs `lane_20` and `top_19`:
+Open, each listed with its figure in `signoff/pending`:
 
 - The clean-checkout `make signoff` of commit `392f25f` on two other
-  machines failed on items that passed in runs `lane_20` and `top_19`, none
-  of them in `signoff/pending`: at the lane, slew 322.4 ps at SS (320 ps
-  allowed) on `u_unpack/_14949_/A` in both modes; at the top, functional
-  setup -31.9 ps at SS from `rd_valid` to `u_ingress.port_first` (2
-  endpoints), hold -16.0 ps at SS in both modes from
-  `u_ingress.lane_take[4]` to `lanes[4].u_lane/in_take`, 3 M2 spacing
-  markers where `east_data[312]` and `east_data[408]` meet lanes 7 and 4 on
-  their west edges, and the record check's setup slack, -328.4 ps against
-  the -78.6 ps recorded from run `top_19`. That build laid out another lane
-  than runs `lane_19` and `lane_20`, where the same pin reads 194.4 ps. The
-  tree stage of both levels removed the scan chains' idle link buffers in an
-  order that follows memory addresses, and the top's tree stage run twice on
-  this machine from one placement parted there. With the restitch mended
-  (commit `d43ae2e`), each level's tree stage wrote the same database twice,
-  and the lane's removes one idle buffer more than run `lane_20`'s did
-  (`runs/top_20_rebuild.rst`). That the reported build parted so was not
-  shown, since its logs were not read; neither level has been built past the
-  tree stage on the mended restitch, so whether these items pass on the next
-  whole build is open. The items cannot stand in `signoff/pending`, since
-  the sign-off command fails a row under which nothing fails (`nothing fails
-  under the pending row ...: remove the row`, tried with a lane slew row on
-  run `lane_20`). They show how thin three margins are: run `lane_20`'s
-  worst slew at SS is 319.9 ps, with 18 pins within 10 ps of the limit,
-  since the ECO stage repairs slew up to the limit on its own extraction,
-  which is not sign-off's; the top's functional setup at SS was met by 1.9
-  ps in run `top_19`; and the hold from `lane_take[4]` into the lanes is
-  among the paths that flat timing fails at SS (below).
-- Lane clocks: port skew 58.8 ps on 104 of 782 port registers (49 ps
-  allowed) and clock pin slew 88.0 ps at TT on 73 pins (60 ps allowed), the
-  worst `u_decode/staging[224]` (run `lane_19`; the same in its 1.06 GHz
-  revision, whose clock tree the ECO keeps). 60 of the 73 pins lie on four
-  `u_decode` leaf nets of 16 registers, each driven by one BUFx24, a small
-  load for that driver, with 94 to 103 um of routed wire in a box of about
-  20 x 5 um (the lane routes clock nets on M4 to M6) and 1.74 to 2.09 kohm
-  from the driver to each clock pin in sign-off's TT extraction (read on
-  run `lane_19`'s final database and sign-off SPEF). The tree builder
-  clusters no register net under 200 sinks, so the lane's 128-flop gate
-  split leaves every leaf to a bare H-tree, and its latency balancer leaves
-  packed gates of beat registers early (`runs/lane_17_clock_tree.rst`); a
-  split by leaf width and a delay step for early gates cleared both on a
-  trial tree, with a hold figure unexplained, and neither is in the flow.
-- Lane utilization: 54.4% on the final lane against 48 +/- 3% (run
-  `lane_19`; `lane_utilization` in `signoff/pending`).
+  machines failed on items that passed in runs `lane_20` and `top_19`: at
+  the lane, slew 322.4 ps at SS (320 ps allowed) on `u_unpack/_14949_/A` in
+  both modes; at the top, functional setup -31.9 ps at SS from `rd_valid`
+  to `u_ingress.port_first` (2 endpoints), hold -16.0 ps at SS in both
+  modes from `u_ingress.lane_take[4]` to `lanes[4].u_lane/in_take`, 3 M2
+  spacing markers where `east_data[312]` and `east_data[408]` meet lanes 7
+  and 4 on their west edges, and the record check's setup slack, -328.4 ps
+  against the -78.6 ps recorded from run `top_19`. The tree stage of both
+  levels removed the scan chains' idle link buffers in an order that
+  follows memory addresses, so that one placement gave two tree databases
+  on this machine; with the restitch mended (commit `d43ae2e`) each level's
+  tree stage wrote the same database twice (`runs/top_20_rebuild.rst`).
+  That the reported build parted from ours there was not shown, since its
+  logs were not read.
+  - The lane's slew is met in run `lane_21`: worst 303.95 ps at SS, no pin
+    over 304 ps, and 172.1 ps on `u_unpack/_14949_/A`
+    (`runs/lane_21_signoff.txt`). The ECO stage now repairs slew to 304 ps;
+    repaired up to the limit, run `lane_20` passed by 0.14 ps, with 18 pins
+    within 10 ps of it.
+  - The top's four items are open in run `top_21`, the top built on run
+    `lane_21`'s views with the mended restitch, as listed misses in
+    `signoff/pending`: functional setup at SS -24.8 ps on 29 endpoints, the
+    worst `u_packer.read_slot[1]` to `u_packer.rotate_data[428]`; hold at SS
+    -2.8 ps in both modes from `u_ingress.lane_take[7]` to
+    `lanes[7].u_lane/in_take`, the same path family as the report's; one M2
+    spacing marker, `east_data[134]` at lane 5's west edge, among 16 router
+    markers at the lanes' pins; and its figures are now the record
+    (`runs/signoff.csv`, setup slack -95.6 ps from shift mode). The ECO
+    stage ended at -64.8 ps at 0.940 ns with no threshold swap left on the
+    failing paths, and its hold repair stopped at -34.3 ps on the read port's
+    `port_data[454]` (`RSZ-0064`), so neither setup nor hold into the lanes
+    has margin at the top; what limits them was not read further. The
+    reported path misses too: `rd_valid` to `u_ingress.port_first` reads
+    -6.9 ps at sign-off (one of the 29 endpoints; `east_port_first`
+    +15.5 ps), after +19.7 ps at 0.940 ns on the global route estimate. On run
+    `top_20`'s global route (run `top_19`'s placement) `u_ingress.port_first`
+    and `east_port_first` shared one AND gate of `rd_valid` and `rd_first`
+    and stood in the central strip, 316 um from those ports on the west
+    edge, though the specification puts the read-port registers in the west
+    strip; 545 of the 554 port registers stood 150 to 200 um from their
+    ports, and `port_first`'s clock arrived 215 ps before the register at
+    the mean arrival, from which the port budget counts. The placement and
+    the tree's spread were not changed.
+- Lane clocks: port skew 57.9 ps on 104 of 782 port registers (49 ps
+  allowed) and clock pin slew 80.8 ps at TT on 45 pins (60 ps allowed), the
+  worst `u_src_buffer/tile_offset[3]` (run `lane_21`; the nets of these pins
+  were not read). In run `lane_19` (88.0 ps on 73 pins, the same in its
+  1.06 GHz revision, whose clock tree the ECO keeps), 60 of the 73 pins lay
+  on four `u_decode` leaf nets of 16 registers, each driven by one BUFx24, a
+  small load for that driver, with 94 to 103 um of routed wire in a box of
+  about 20 x 5 um (the lane routes clock nets on M4 to M6) and 1.74 to
+  2.09 kohm from the driver to each clock pin in sign-off's TT extraction.
+  The tree builder clusters no register net under 200 sinks, so the lane's
+  128-flop gate split leaves every leaf to a bare H-tree, and its latency
+  balancer leaves packed gates of beat registers early
+  (`runs/lane_17_clock_tree.rst`); a split by leaf width and a delay step
+  for early gates cleared both on a trial tree, with a hold figure
+  unexplained, and neither is in the flow.
+- Lane utilization: 54.3% on the final lane against 48 +/- 3% (run
+  `lane_21`; `lane_utilization` in `signoff/pending`).
 - Lane `test_mode`: with `test_mode` = 1 the clock gates are open, so the
   bench run `testmode`, which drives traffic in test mode, fails on the
   final netlist while it passes on the synthesized one. Which behaviour the
@@ -233,40 +250,43 @@ items passed in runs `lane_20` and `top_19`:
   passes on RTL (and on the synthesized netlist, whose gates' test enables
   are still tied low) and fails on the final netlist. A wrapper changes the RTL
   of both levels and needs a whole rebuild; it has not been made.
-- The top (run `top_19`, `runs/top_19_signoff.rst`), each with its cause
-  as far as it was read:
-  - 15 router violations and 5 shorts in the GDS trace, at seven lane
-    input pins on the lanes' west edges, where the router put a via stack
-    from M4 to M6 on an M4 pin 84 nm long that reaches into the lane
-    abstract's obstruction on M5 and M6. The ECO's routes did not move
-    them. Sign-off's routing check alone on the final database reads OPEN
-    under the rows `rules/Short/M4`, `M5`, `M6` and `shorts`
-    (`runs/top_19_routing_pending.txt`).
-  - Hold at one lane input: `u_ingress.east_first` into
-    `lanes[7].u_lane/in_first` misses by 13.9 ps at TT and 28.1 ps at FF
-    (the lane view asks 198 ps of hold there at FF). The ECO's hold repair
-    stopped at -28.0 ps on it (`RSZ-0064`) with 115.8 ps of setup slack on
-    the same net; why has not been read. The two other FF endpoints miss
-    by 10.6 ps between them.
-  - `scan_en` into the lanes in shift mode, -78.6 ps at SS: the port's
+- The top (run `top_21`, `runs/top_21_rebuild.rst`), each in
+  `signoff/pending` with its figure and its cause as far as it was read:
+  - 16 router markers after the ECO and 3 shorts in the GDS trace, every
+    one at a lane pin on a lane's edge: 14 at lane input pins on the west
+    edges and 2 at lane 0's east edge. In run `top_19` the router put a via
+    stack from M4 to M6 on an M4 pin 84 nm long that reaches into the lane
+    abstract's obstruction on M5 and M6; the ECO's routes did not move them.
+  - Functional setup at SS, -24.8 ps on 29 endpoints in `u_packer`, and
+    hold into lane 7's `in_take` at SS, TT and FF (-2.8, -23.2, -32.1 ps);
+    the ECO stage ended at -64.8 ps and hold -34.3 ps at 0.940 ns on its
+    own extraction (above). Run `top_19`'s hold miss, from
+    `u_ingress.east_first` into `lanes[7].u_lane/in_first`, whose lane view
+    asked 198 ps of hold at FF, had 115.8 ps of setup slack on the same net.
+  - `scan_en` into the lanes in shift mode, -95.6 ps at SS: the port's
     input delay is 5 ns (its 50% budget), the top's one scan_en net of
-    14,049 SE pins and 8 lanes reaches lane 0 through 17 buffers in series
-    (1.79 ns), and the lane view asks 2.87 ns of setup on its `scan_en`
-    pin, the lane's own scan enable tree.
-  - Clock pin slew 103.8 ps at TT on 3,639 pins, every one but one below a
-    clock leaf's ICGx4 gate copy driving its 16 registers.
-  - Port skew 160.9 ps at SS (406 of 1,088 port registers over 49 ps), the
-    earliest `u_ingress.east_port_first` at 509.2 ps against a mean of
-    670.1 ps; the registers span 606.6 to 835.2 ps (`scripts/clock_report.py`).
+    14,049 SE pins and 8 lanes reaches lane 0 through a chain of repair's
+    buffers (run `top_19`: 17 in series, 1.79 ns), and the lane view asks
+    2.87 ns of setup on its `scan_en` pin, the lane's own scan enable tree.
+  - Clock pin slew 89.0 ps at TT on 3,899 pins; in run `top_19` every one
+    but one hung below a clock leaf's ICGx4 gate copy driving its 16
+    registers.
+  - Port skew 165.9 ps at SS (775 of 1,088 port registers over 49 ps), the
+    earliest `u_ingress.port_first` at 523.3 ps against a mean of
+    689.2 ps; the registers span 619.6 to 858.3 ps (`scripts/clock_report.py`).
     The cause in the tree has not been read.
   - Static drop 3.37% on VDD and 3.60% on VSS, worst inside the lanes,
     fed over the top's 33 M7 pin shapes of each net.
   - `scan_out[32]` is driven straight from a functional register's output
     net with no buffer between.
   - The gate-level bench run `testmode`, as in the lane.
+  - The floorplan check fails on one logic cell in a channel: `_35720_`
+    (AOI21x1) stands at (51.19, 181.98) um between lanes 2 and 1, 0.65 um
+    inside the west column's edge, since the tree stage; the channel
+    clearing after the tree's repair left it, and why was not read.
   The top's 1.06 GHz revision has not been built.
 - Flat timing (`scripts/flat_timing.py`, run `top_19` after the ECO, on
-  both levels' sign-off SPEF): between registers -12.9 ps setup at SS
+  both levels' sign-off SPEF; not run on run `top_21`): between registers -12.9 ps setup at SS
   (`u_ingress.east_data[244]` into lane 7's `u_src_buffer/beat[244]`) and
   -58.7 ps hold at SS and -60.0 ps at FF (179 endpoints), all across the
   lane boundary from `u_ingress` into the lanes' `u_src_buffer`, worst
